@@ -524,9 +524,14 @@ A burst's deadline is the time base at the cycle its first link word is
 accepted plus the terminal's deadline offset, modulo ``2^24``. Deadline ``a``
 is earlier than ``b`` when ``(a - b) mod 2^24 >= 2^23``. Among complete,
 ungranted entries whose terminal has fewer bursts in the decoders than its
-limit, the earliest deadline is granted to a free decoder port, one grant per
-cycle; equal deadlines go to the lower entry index, and the lowest free port
-number is used. A burst is in the decoders from its grant until its last word
+limit, the earliest deadline is granted to a free decoder port, at most one
+grant per cycle; equal deadlines go to the lower entry index, and the lowest
+free port number is used. The choice is made from the entries as they stood
+two cycles earlier and is checked again in the cycle of the grant. An entry
+that becomes eligible is therefore first considered two cycles later, a cycle
+whose choice has meanwhile been granted or become ineligible makes no grant,
+and while one entry leads, grants come at most once every three cycles. A
+burst is in the decoders from its grant until its last word
 is accepted at the port; the port is free again in the following cycle. With
 ``CTRL[0]`` low no burst is granted.
 
@@ -560,7 +565,8 @@ Where requests meet
      - allocate, complete, grant, abort and free in one cycle
      - all take effect; allocation uses the lowest free entry; an entry freed
        in a cycle is not allocated in that cycle; allocation and abort of one
-       receiver never meet
+       receiver never meet; allocations, and completions, of several
+       receivers are taken one per cycle in round robin, and the others wait
    * - decoder ports
      - one grant per cycle
      - lowest free port

@@ -1,0 +1,178 @@
+Integration
+===========
+
+The chip carries one instance of ``bdf_top``. It sits between the four-group
+multi-carrier demodulator, which abuts its west edge, and the four turbo
+decoders on its east edge. Its configuration port is an AHB-Lite slave on the
+south edge. The block is delivered hardened, with its four ``bdf_group``
+partitions and its seventeen SRAMs inside, and with ``PENDING_DEPTH`` fixed at
+its default. Ports and registers are given in Interface.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Frequency
+     - Relation
+   * - ``clk_core``
+     - chip clock network
+     - 118 MHz
+     - main clock
+   * - ``hclk``
+     - fabric divider
+     - 59 MHz
+     - synchronous to ``clk_core``, 1:2, rising edges aligned
+   * - ``clk_dem``
+     - demodulator
+     - 100 MHz
+     - asynchronous to both
+
+``hclk`` must be derived from the same source as ``clk_core`` and reach its
+port with every rising edge aligned to a ``clk_core`` rising edge at that
+port. The block times every path between the two as one ``clk_core`` period
+and has no synchronizer between them, so the skew between the two ports adds
+to setup and hold on those paths. The allowed skew between the ports will be
+stated with the sign-off figures. ``clk_dem`` may have any phase.
+
+Inside the block each clock reaches its registers about 5.1 ns after the port
+(planned insertion delay). The symbol budget counts from ``clk_dem`` at the
+block's port, because the demodulator abuts and shares the clock at the pin.
+The decoder and AHB budgets count from the mean arrival of the clock at the
+block's own registers, so the chip's tree must clock the decoders and the
+fabric's registers at that arrival.
+
+Resets
+------
+
+All three resets are active low. ``rst_core_n`` and ``rst_dem_n`` may be
+asserted and released at any time, since they are synchronized inside.
+``hresetn`` must be released synchronously to ``hclk``, as the fabric
+delivers it, because the block uses it without a synchronizer and takes the
+first transfer after its release. Each reset may be asserted alone while the
+others run. The outcome of each is given in Interface, Reset of one domain.
+
+At power-up all three resets are held until the clocks run, and may then be
+released in any order. Software then writes the BTP entry of every terminal in
+use, the group registers (``UW_LOW``, ``UW_HIGH``, ``THRESHOLD``, ``SEED``,
+``FORMAT_*``, then ``CTRL``), and the top ``CTRL`` to enable dispatch. A write
+of ``TIME`` is needed only to place the time base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What software must do afterwards
+   * - ``rst_dem_n``
+     - Nothing. The group takes its configuration again by itself and resumes
+       detection. Bursts lost to the reset show in the group's ``ABORTED``
+       and ``DROPPED`` counters.
+   * - ``rst_core_n``
+     - Write the configuration again, as at power-up. Every ``clk_core``
+       register, counter, pending burst and the time base return to reset.
+       The BTP macro is not reset and keeps its content while the supply is
+       on. AHB accesses get ERROR until the reset ends.
+   * - ``hresetn``
+     - Read back or repeat the access that was in progress, if any. If it had
+       been forwarded it still completes inside the block (a write takes
+       effect), but its answer is discarded, and the next access waits until
+       it has completed.
+
+AHB address map
+---------------
+
+The map, the access rules and the ERROR cases are given in Interface, Top
+registers (AHB). Only aligned 32-bit accesses are supported. The block decodes
+``ahb_haddr[15:0]``, so the chip's decoder selects it with ``ahb_hsel`` over a
+64 KB window.
+
+Floorplan and pins
+------------------
+
+The block is about 2,800 x 3,560 um. The four partitions are stacked along its
+west edge, group 0 northmost, and each group's symbol pins sit beside its own
+partition. The eight soft-buffer banks form one column east of the stack,
+centred on its mid-height. The BTP macro and the AHB slave sit at the south
+edge, and the decoder ports along the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``sym_*``, ``clk_dem``, ``rst_dem_n``
+   * - east
+     - ``dec_*``, ``clk_core``, ``rst_core_n``
+   * - south
+     - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+
+The symbol inputs are timed against the clock at the pin, valid 0.4 to
+3.5 ns after ``clk_dem``, since the demodulator abuts. The decoders must
+accept an output delay of 3.8 ns with 0.3 ns of hold, and drive ``dec_ready``
+between 0.5 and 3.8 ns after ``clk_core``. AHB inputs and outputs have
+9.3 ns, 0.5 ns minimum, on ``hclk``.
+
+The block uses every layer up to TopMetal1 for its signals and TopMetal2 for
+its power straps, so no chip routing over the block is planned.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, with the SRAM
+array supplies joined to ``VDD`` inside. Its supply pins are its TopMetal2
+straps. The partitions' own supply pins are on TopMetal1 and are joined by the
+block's TopMetal2 straps, so the chip connects only to TopMetal2. The block's
+static IR drop is held to 3% of the supply from its TopMetal2 pins to any cell
+(1.5% in the partitions and 1.5% at the top). The drop in the chip's grid up to
+those pins is outside that figure.
+
+Scan
+----
+
+The block has sixteen scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Every flip-flop is on a chain, and every clock gate is open while ``scan_en`` is
+high. Shift runs at 25 MHz with one tester clock driving ``clk_core``,
+``hclk`` and ``clk_dem`` together, ``scan_en`` and ``test_mode`` high, and all
+three resets held inactive. With ``test_mode`` high the reset synchronizers are
+bypassed, so the reset pins act directly. Lockup latches at each change of
+domain keep shift correct across the three trees. The chain lengths will be
+stated with the stitched netlist.
+
+Hand-off views
+--------------
+
+The hand-off views of ``bdf_top``, with its partitions inside, are listed
+below. The build's stages from synthesis to placement exist, and its routing,
+sign-off and hand-off stages are planned, so none of these views exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - full layout, SRAMs and partitions merged
+   * - LEF
+     - abstract with pins, obstructions up to TopMetal1, and the TopMetal2
+       supply straps
+   * - Liberty
+     - timing model at the slow, typical and fast corners
+   * - netlist
+     - Verilog netlist after scan stitching and ECO
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints for the func and shift modes
+
+Open items
+----------
+
+Sign-off has not been run yet. The insertion delays, the skew allowed between
+``clk_core`` and ``hclk`` at the ports, the chain lengths, the timing of the
+views and the IR figures will follow with the first sign-off run, together
+with the list of whatever remains open then.
