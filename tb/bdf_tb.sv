@@ -1087,9 +1087,19 @@ module bdf_tb;
     $display("test %s: %0d expected bursts, clk_core %0.3f ns, clk_dem phase %0.2f ns",
              test_name, e_count, core_period, dem_phase);
 
-    // resets asserted after a few cycles, so that the synchronized resets
-    // fall and every asynchronous reset acts, as it does from power-up in silicon
-    repeat (6) @(posedge clk_core);
+    // a first reset before the first clock edge keeps assertions away from the
+    // random start; the second one falls from a released synchronizer, so that
+    // every asynchronous reset acts, as it does from power-up in silicon
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_dem_n  = 1'b0;
+    hresetn    = 1'b0;
+    repeat (4) @(posedge clk_core);
+    #1.3;
+    rst_core_n = 1'b1;
+    rst_dem_n  = 1'b1;
+    hresetn    = 1'b1;
+    repeat (4) @(posedge clk_core);
     #2.3;
     rst_core_n = 1'b0;
     rst_dem_n  = 1'b0;
