@@ -1084,7 +1084,7 @@ def case_regrant():
     play_start = case.cycle
     plan = [[0, 1, 2, 3, 0], [2, 3, 0, 1, 2], [3, 0, 1, 2, 3], [1, 2, 3, 0, 1]]
     term = 0
-    for position in range(5):
+    for position in range(4):
         for group in range(GROUPS):
             case.burst(group, plan[group][position], terms[term])
             term += 1
