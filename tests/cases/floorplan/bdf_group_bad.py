@@ -1,4 +1,4 @@
-# Deliberate faults for the floorplan check: the north macro mirrored and sym_valid moved to the east edge.
+# deliberate faults for the floorplan check: the north macro mirrored and sym_valid moved to the east edge
 import sys
 
 import odb

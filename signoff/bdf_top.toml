@@ -1,0 +1,81 @@
+include = "signoff/bdf_top.limits.toml"
+design = "signoff/designs/bdf_top.json"
+related_clocks = [["clk_core", "hclk"]]
+
+[files]
+synth = "build/bdf_top/1_synth.v"
+odb = "build/bdf_top/6_final.odb"
+gds = "build/bdf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bdf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bdf_top.shift.sdc"]
+
+# port budgets beyond the specification's
+[[timing.port]]
+name = "dec_ready*"
+modes = ["func"]
+input_ns = [0.5, 3.8]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.5, 9.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.1, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.1, 1.0]
+
+# tester budgets in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+output_ns = [-1.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "bdf_group"
+lef = "build/bdf_group/views/bdf_group.lef"
+gds = "build/bdf_group/6_final.gds"
+lib = { slow = "build/bdf_group/views/bdf_group_slow.lib", typical = "build/bdf_group/views/bdf_group_typ.lib", fast = "build/bdf_group/views/bdf_group_fast.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "the scan chains' lockup latches, one after each change of clock domain and at each exit from a partition"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "synthesis maps every flop to a scan flop with its enable on scan_en, and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_dem_n"]
+modes = ["func"]
+reason = "each raw reset reaches only the bdf_reset_sync pair of this level and the partitions' own reset pins"
