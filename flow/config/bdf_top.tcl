@@ -1,0 +1,22 @@
+# synthesis
+set synth_flatten {bdf_sync bdf_reset_sync bdf_clock_gate bdf_ram_1p_512x64 bdf_ram_1p_256x32}
+set synth_blackboxes {bdf_group}
+
+# floorplan
+set floorplan_die {2800 3560}
+set floorplan_core_margin 4.0
+set group_west_offset 40.0
+set group_channel 20.0
+set macro_halo 20.0
+set bank_pair_channel 100.0
+set bank_pair_gap 60.0
+set routing_layers {Metal2 TopMetal1}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# placement
+set place_density 0.55
+set place_timing_driven 1
+set place_routability_driven 1
+# at the top's scale single cells are not drawn, so the picture shows their density
+set image_density_map 1

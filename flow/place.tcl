@@ -1,0 +1,22 @@
+source flow/load.tcl
+read_db $out/3_gpl.odb
+source flow/setup.tcl
+read_sdc $::env(FLOW_SDC)
+source flow/timing_setup.tcl
+estimate_parasitics -placement
+
+# slew, capacitance and fanout first, then setup on the placement estimate
+repair_design
+global_connect
+detailed_placement
+estimate_parasitics -placement
+# no rebuffering: on the top it strung fifty buffers along one side path and still missed
+repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -skip_last_gasp
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $out/3_place.odb
