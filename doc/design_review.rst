@@ -97,9 +97,9 @@ exist yet.
        through them is one bit short and they cannot be loaded.
      - major
      - The falling-edge flip-flops are stitched at the head of their chain.
-     - Scan shift simulation through every chain (planned), and the
-       chain-order item of the floorplan and scan check in CI, which judges
-       no chain until the chains are stitched.
+     - Scan shift simulation through all 16 chains of the stitched top,
+       with 7 falling-edge flip-flops at the head of each (16 of 16 pass), and
+       the chain-order item of the floorplan and scan check in CI.
    * - DR-9
      - SRAM input hold was taken from the tables' smallest slews. At the
        slews of a clock tree DIN and BM need 1.05 ns at the slow corner and
@@ -117,8 +117,8 @@ exist yet.
      - minor
      - The registers of both domains line the macro faces, the ``clk_core``
        tree spans the band, and no region near the macros is fenced by domain.
-     - Floorplan and scan check in CI on the placed partition (placement
-       run planned).
+     - Floorplan and scan check in CI on the placed partition, run 5 of the
+       placement flow (commit 3604894).
    * - DR-11
      - A deadline-wrap test from a free-running 24-bit time base needs
        8.4 million cycles before the compare wraps, far beyond the bench's
@@ -151,15 +151,18 @@ exist yet.
        fail once on a bad input.
    * - DR-14
      - The cell limit is locked at about twice the planned size (32,000 in a
-       partition), so the size check admits a partition that cannot fit its
-       56% floorplan.
+       partition), and the size check admits up to 1.5 times that, 48,000
+       synthesized cells, so it passes a partition that cannot fit its 56%
+       floorplan.
      - major
      - Not changed, because the limit is a ceiling on synthesis, whose
        settings alone move the count by half. The planned sizes stay in the
-       specification, ``PENDING_DEPTH`` is set to come nearest them, and the
-       die area goal at RTL freeze bounds what fits.
+       specification, with the partition's corrected to its first synthesis,
+       ``PENDING_DEPTH`` is set to come nearest them, and the die area goal at
+       RTL freeze bounds what fits.
      - Cell counts at the first synthesis of each level, recorded in the run
-       log, and the die area goal at RTL freeze (both planned).
+       log (18,452 in a partition, 36,087 of the top's own at
+       ``PENDING_DEPTH`` = 16). The die area goal at RTL freeze (planned).
    * - R2-1
      - An asynchronous assertion of ``hresetn`` or ``rst_core_n`` alone
        changes flip-flops on the unsynchronized path between ``hclk`` and

@@ -92,7 +92,7 @@ registers (AHB). Only aligned 32-bit accesses are supported. The block decodes
 Floorplan and pins
 ------------------
 
-The block is about 2,800 x 3,560 um. The four partitions are stacked along its
+The block is 2,800 x 3,730.86 um. The four partitions are stacked along its
 west edge, group 0 northmost, and each group's symbol pins sit beside its own
 partition. The eight soft-buffer banks form one column east of the stack,
 centred on its mid-height. The BTP macro and the AHB slave sit at the south
@@ -140,8 +140,16 @@ high. Shift runs at 25 MHz with one tester clock driving ``clk_core``,
 ``hclk`` and ``clk_dem`` together, ``scan_en`` and ``test_mode`` high, and all
 three resets held inactive. With ``test_mode`` high the reset synchronizers are
 bypassed, so the reset pins act directly. Lockup latches at each change of
-domain keep shift correct across the three trees. The chain lengths will be
-stated with the stitched netlist.
+domain keep shift correct across the three trees.
+
+Chain ``k`` passes through 835 flip-flops of one partition and then through
+flip-flops of the top. In the netlist stitched so far the chains hold 1,444
+(chain 0) or 1,443 flip-flops, and they will shorten to about 1,360 with the
+current netlist. ``scan_in`` is applied 1 to 10 ns after the rising edge of the
+tester clock and ``scan_out`` is strobed before the next rising edge. Every
+chain starts with seven falling-edge flip-flops, so a bit applied in pulse
+``k`` appears at ``scan_out`` after the rising edge of pulse ``k + N - 1``, for
+a chain of ``N`` flip-flops.
 
 Hand-off views
 --------------
@@ -173,6 +181,8 @@ Open items
 ----------
 
 Sign-off has not been run yet. The insertion delays, the skew allowed between
-``clk_core`` and ``hclk`` at the ports, the chain lengths, the timing of the
-views and the IR figures will follow with the first sign-off run, together
-with the list of whatever remains open then.
+``clk_core`` and ``hclk`` at the ports, the final chain lengths, the timing of
+the views and the IR figures will follow with the first sign-off run, together
+with the list of whatever remains open then. The block's height has grown from
+the planned 3,560 um to 3,730.86 um because the partitions came out larger
+than planned.

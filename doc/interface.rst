@@ -449,10 +449,25 @@ Top registers (AHB)
 
 Byte addresses on ``ahb_haddr``. Only 32-bit aligned accesses
 (``ahb_hsize = 2``) are supported; any other access, and any address outside
-the map, gets an ERROR response. Every access to a ``clk_core`` resource
-inserts at least one wait state. While ``clk_core`` is in reset every access
-gets an ERROR response, and so does an access in progress when that reset is
-asserted.
+the map, gets an ERROR response. Every access within the map is carried out on
+``clk_core`` and inserts at least three wait states, exactly three for a top
+register. Group registers take longer, and a BTP access also waits for the
+look-ups.
+
+While ``clk_core`` is in reset every access gets an ERROR response, and so does
+an access in progress when that reset is asserted. An access that starts while
+``clk_core`` is in reset holds ``ahb_hreadyout`` low for three cycles, the last
+of which is the first cycle of the ERROR response.
+
+For the AHB port a ``clk_core`` reset ends at the ``clk_core`` rising edge
+where the top's reset synchronizer releases, that is the second rising edge
+that samples ``rst_core_n`` high. An access whose address phase is at an
+``hclk`` rising edge after that edge is taken. An access whose address phase is
+at that edge or before it gets ERROR. The first access after the reset ends is
+thus the one whose address phase is at the first ``hclk`` rising edge after the
+release, and it takes one more wait state than usual. For example, when
+``rst_core_n`` rises just after an ``hclk`` edge, an address phase one ``hclk``
+cycle later gets ERROR and one two cycles later is taken.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +615,7 @@ in reset.
      - Everything on ``clk_core`` returns to reset, registers included; the
        partition's ``clk_dem`` side is cleared synchronously, dropping any
        burst in progress, and waits for a new configuration copy. AHB
-       accesses get ERROR until the reset ends.
+       accesses get ERROR until the reset ends (see Top registers (AHB)).
    * - ``hresetn`` alone
      - Only the AHB slave is reset. An access that was forwarded to
        ``clk_core`` before the reset still completes there; its answer is

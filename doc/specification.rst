@@ -29,22 +29,77 @@ the AHB-Lite slave.
    * - Level
      - Instances
      - Planned cells
+     - Cells at first synthesis
      - Macros
    * - ``bdf_group``
      - ``u_group0`` to ``u_group3``
-     - 16,000
+     - 18,452 (16,000 in the statement of work)
+     - 18,452
      - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
    * - ``bdf_top``
      - one in the chip
      - 15,000 of its own
+     - 36,087 of its own
      - 8 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
        1 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 
-The planned sizes add up to 79,000 placed cells. ``PENDING_DEPTH`` moves the
-size of the top more than any other choice, because every entry holds 80
-bits in flip-flops and feeds the scheduler's tree. It is planned at 32
-entries, and any value from 16 to 48 is accepted. It is set to the value whose
-synthesized size comes nearest 15,000 cells at the top.
+Cell counts leave out buffers, ties and macros. The measured ones are from the
+first synthesis in the flow (run 5 of the placement flow, commit 3604894),
+which maps with the delay ABC script and makes every flip-flop a scan
+flip-flop (``sg13g2_sdfrbpq_1``).
+
+The statement of work plans 79,000 placed cells in all. The first synthesis
+counts 4 x 18,452 + 36,087 = 109,895. The partition came out 15% above its
+planned 16,000 cells, and its planned size is corrected to the measured figure.
+The reason is its share of flip-flops. Its 3,340 scan flip-flops take 212,103
+um2 of its 356,277 um2 of cells, while the average cell (19.3 um2) is close to
+the planned 19.7 um2. The largest groups of flip-flops are the correlator's
+delay line (I+Q and I-Q of 32 symbols, 576 flip-flops), the three copies of the
+group configuration (262 bits each in the register file, the transfer register
+and the ``clk_dem`` copy, about 790 in all) and the link transmitter's output
+queue with its DOUT and header registers (about 270).
+
+``PENDING_DEPTH`` is the only parameter that moves the size of the top much,
+because every entry holds 80 bits in flip-flops and feeds the scheduler's
+tree. Any value from 16 to 48 is accepted, and it is set to 16, the depth
+whose synthesized size comes nearest the planned 15,000 top cells. A quicker
+generic count (Yosys ``synth`` with its default ABC pass) gives the sizes
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Generic count
+     - Flow count
+     - Flip-flops
+     - Cell area in the flow (um2)
+   * - ``bdf_group``
+     - 14,868
+     - 18,452
+     - 3,340
+     - 356,277
+   * - ``bdf_top``, ``PENDING_DEPTH`` = 16
+     - 27,229
+     - 36,087
+     - 8,390
+     - 787,035
+   * - ``bdf_top``, ``PENDING_DEPTH`` = 32
+     - 33,444
+     - not run
+     -
+     -
+   * - ``bdf_top``, ``PENDING_DEPTH`` = 48
+     - 39,835
+     - not run
+     -
+     -
+
+Even at a depth of 16 the top's own logic is about 2.4 times its planned size.
+Most of it is the specified design. In the generic count the four decoder
+ports, each with a FIFO of 16 words of 64 bits, take about 2,700 cells each,
+the crossbar about 3,900, the scheduler about 4,500, each link receiver about
+770 and the segment allocator about 1,000. This miss is open (see Status).
 
 Clocks and modes
 ----------------
@@ -160,6 +215,20 @@ every access while it lasts, ends with an ERROR response. The slave takes the
 agreement of the toggles one cycle before it uses the answer, so a ``clk_core``
 reset that clears both toggles near an ``hclk`` edge is seen as a reset first
 and never completes an access with a cleared answer.
+
+An access to a top register therefore takes three wait states: the cycle that
+forwards it, the cycle in which the toggles are seen to agree, and a guard
+cycle after the agreement has been registered, in which the reset indicator is
+checked once more. Group windows and the BTP add the cycles of their own
+answer.
+
+The synchronized ``clk_core`` reset is released at a ``clk_core`` edge, and the
+output of ``u_core_ready_sync`` rises at the second ``hclk`` edge after that
+release. That is one ``hclk`` cycle later than the address phase of the first
+access after the release. An access that still sees the reset in its first data
+cycle therefore waits one more cycle before it is given ERROR, and it is
+forwarded if the reset indicator has cleared by then. The rule at the port is
+given in Interface, Top registers (AHB).
 
 Partition bdf_group
 -------------------
@@ -450,10 +519,13 @@ against the current granted flags and terminal counts, which include the grants
 made while the winner was in the tree, and drops a stale winner for that cycle.
 Without this check two entries of one terminal with a limit of 1 could both win
 from samples taken before either grant, or an entry still in the tree could be
-granted twice and its segments freed twice. A granted entry stays in the tree
-for two more cycles and is dropped there, so while one entry leads, grants come
-at most once every three cycles. An entry that becomes eligible is first
-considered two cycles later.
+granted twice and its segments freed twice.
+
+The scheduler grants at most one entry per cycle. An entry that has just been
+granted stays in the tree for two more cycles, and in each of them the final
+stage drops it as stale and makes no grant. While one entry leads the tree,
+grants therefore come at most once in three cycles. An entry that becomes
+eligible is first considered two cycles later.
 
 BTP, time base and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,17 +622,18 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``), with its scan
 enable on ``scan_en``. A partition has four chains. Top chain ``k`` runs from
 ``scan_in[k]`` through chain ``k mod 4`` of group ``k div 4``, then through a
 segment of top flip-flops, to ``scan_out[k]``, so there are sixteen chains in
-all. In the RTL ``scan_out`` is tied low, and the chains are stitched during
-layout, after global placement.
+all. In the RTL ``scan_out`` is tied low. The chains are stitched in the
+layout database after placement.
 
 Inside each chain the flip-flops are ordered by clock domain and stitched by
-location within each domain. A partition chain starts on ``clk_dem`` and ends
-on ``clk_core``, and each top chain ends on ``clk_core``. A lockup latch
-(``sg13g2_dllrq_1``, ``RESET_B`` tied high, transparent while the clock of the
-flip-flop ahead of it is low) follows each change of domain and each exit from
-a partition. In shift one tester clock drives all three clock ports, so a
-chain that crosses a domain sees the whole difference between two trees, and
-the latch holds the data for half a tester period.
+location within each domain. A partition chain runs from ``clk_dem`` to
+``clk_core``. A top chain continues on the top's ``clk_core`` flip-flops and
+ends on its ``hclk`` flip-flops. A lockup latch (``sg13g2_dllrq_1``,
+``RESET_B`` tied high, transparent while the clock of the flip-flop ahead of it
+is low) follows each change of domain and each exit from a partition. In shift
+one tester clock drives all three clock ports, so a chain that crosses a domain
+sees the whole difference between two trees, and the latch holds the data for
+half a tester period.
 
 The falling-edge symbol capture flip-flops are stitched at the head of their
 chain, ahead of every rising-edge flip-flop. Placed between two rising-edge
@@ -568,10 +641,48 @@ flip-flops, each would copy its predecessor on the same shift and cost the
 chain one bit. No chain ends on the first stage of a synchronizer, so that
 stage never drives a port.
 
+The chains have been stitched on copies of the placed databases, the
+partition's from run 5 of the placement flow (commit 3604894) and the top's
+from an earlier netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flip-flops per chain
+     - Lockup latches
+   * - ``bdf_group``
+     - 4
+     - 835: about 567 on ``clk_dem`` (the first 7 of them falling-edge), then
+       about 268 on ``clk_core``
+     - 8: 4 at the change of domain, 4 at the exit
+   * - ``bdf_top``
+     - 16
+     - 1,444 (chain 0) or 1,443: 835 in the partition, then 609 or 608 of
+       the top
+     - 32: 16 at the partition exits, 16 from ``clk_core`` to ``hclk``
+
+The earlier top netlist had 9,729 flip-flops of its own, against 8,390 in the
+netlist of run 5. The top chains will shorten to about 1,360 flip-flops when
+the current netlist is stitched. A shift simulation of the stitched top with
+the kit's cell models passes on all 16 chains.
+
+In shift, ``scan_in`` is applied 1 to 10 ns after the rising edge of the tester
+clock, and ``scan_out`` is strobed before the next rising edge. The
+falling-edge flip-flops at the head of a chain therefore take each bit at the
+falling edge of the same pulse, and each of them still holds the bit for one
+cycle. A bit applied in pulse ``k`` appears at ``scan_out`` after the rising
+edge of pulse ``k + N - 1``, with ``N`` the number of flip-flops in the chain
+(lockup latches not counted).
+
 Clock gates are instantiated in the RTL through ``bdf_clock_gate`` wherever a
 group of at least eight registers shares an enable. The gate is
 ``sg13g2_slgcp_1`` with its scan enable (``SCE``) on ``scan_en``, so every gate
-is open in shift.
+is open in shift. A gate in front of registers with a non-zero reset value,
+and at the top a gate in front of most registers with a reset, is also held
+open while its domain is in reset. A reset held from power-up then loads those
+values through simulation models that act only on a reset edge.
 
 Floorplan
 ---------
@@ -579,17 +690,18 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is about 1,280 x 860 um. Its outline is fixed at RTL freeze from
-the measured cell area (see Sizes and areas). The two buffer macros sit at the
-east side, one against the north edge in R0 and one against the south edge in
-MX. Their pins are all on the bottom edge, so both faces point into the logic
-band between them. The data pins of both ports are spread over the whole
-685 um face of each macro (``B_DOUT`` from 2 to 683 um). The DOUT registers of
-``clk_core`` and the DIN registers of ``clk_dem`` therefore both line the full
-faces, and the ``clk_core`` tree spans the band. The ``clk_dem`` logic fills
-the west part and the band. The rest of the ``clk_core`` logic sits at the east
-end of the band, where the link, register and test pins are. No region is
-fenced by clock domain near the macros. Macro halos are 20 um.
+The partition die is 1,339.68 x 903.42 um, with a core of 1,331.04 x 888.30 um.
+The outline follows from the measured cell area (see Sizes and areas). The two
+buffer macros sit at the east side, one against the north edge in R0 and one
+against the south edge in MX. Their pins are all on the bottom edge, so both
+faces point into the logic band between them. The data pins of both ports are
+spread over the whole 685 um face of each macro (``B_DOUT`` from 2 to 683 um).
+The DOUT registers of ``clk_core`` and the DIN registers of ``clk_dem``
+therefore both line the full faces, and the ``clk_core`` tree spans the band.
+The ``clk_dem`` logic fills the west part and the band. The rest of the
+``clk_core`` logic sits at the east end of the band, where the link, register
+and test pins are. No region is fenced by clock domain near the macros. Macro
+halos are 20 um.
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +722,7 @@ whole partition, which carry its supply pins.
 Top
 ~~~
 
-The top is about 2,800 x 3,560 um. The four partitions are stacked in R0 along
+The top die is 2,800 x 3,730.86 um. The four partitions are stacked in R0 along
 the west side, 40 um from the west edge, with channels of 20 um. The
 ``clk_dem`` trunk runs north and south in the west margin as a balanced tree
 from the port at mid-height to each partition's ``clk_dem`` pin. East of the
@@ -666,40 +778,68 @@ The macro areas follow from the kit's LEF sizes.
      - 1
      - 49,488
 
-The partition's core of 1,280 x 860 um is 1,100,800 um2 with an aspect of
-1.49:1. At 56% utilization, cells and macros together fill 616,448 um2, which
-leaves 315,148 um2 for standard cells after the two macros. At the planned
-16,000 cells that is an average of 19.7 um2 per cell, the figure that the
-first synthesis is checked against. A scan flip-flop with reset
-(``sg13g2_sdfrbpq_1``) alone is 63.5 um2, so the share of flip-flops decides
-whether the outline holds. The outline is then recomputed from the measured
-cell area at 56% and an aspect of 1.5:1. Utilization counts cells and macros
-over the core, not halos.
+The partition was planned at 1,280 x 860 um. That core of 1,100,800 um2,
+at 56% utilization, leaves 315,148 um2 for standard cells after the two
+macros, an average of 19.7 um2 for each of 16,000 cells. A scan flip-flop with
+reset (``sg13g2_sdfrbpq_1``) alone is 63.5 um2, so the share of flip-flops
+decides whether an outline holds. Utilization counts cells and macros over the
+core, not halos.
 
-The north and south macros take 2 x 219.77 = 439.5 um of the 860 um height,
-which leaves a band of 420 um between their faces, or 380 um inside the halos.
-West of the macros 1,280 - 685.5 = 594.5 um remain for the ``clk_dem`` logic.
+The outline is computed from the measured cell area of the synthesized
+netlist after its ABC buffers are removed, at 56% utilization and an aspect of
+1.5:1. The figures below are measured in run 5 of the placement flow
+(commit 3604894), except where marked as planned.
 
-The top's height follows from the stack. Four partitions of 860 um and three
-channels of 20 um make 3,500 um, and the 3,560 um outline leaves 30 um at the
-north and south edges. The width is the 40 um west margin, the 1,280 um
-partitions, and 1,480 um east of the stack. The bank column takes 784.5 um of
-that, 824.5 um with its halos, and 655.5 um remain for the receivers, the
-pending table, the scheduler and the decoder ports. The eight banks stack to
-8 x 191.34 = 1,530.7 um before their channels, well inside the height.
+.. list-table::
+   :header-rows: 1
 
-The top's outline covers 9,968,000 um2. The partitions take 4,403,200 um2 and
-the macros 1,250,307 um2. At the same 19.7 um2 per cell, the 15,000 top cells
-take about 295,000 um2, so the top's utilization is about 60% (estimate). The top's size is set by the stack and the bank column, not by
-its logic. Standard cells fill only about 7% of the room left between blocks
-and macros, which leaves room for the crossbar's wiring and for hold cells.
+   * - Figure
+     - Planned
+     - Measured
+   * - standard cells at floorplan
+     - 16,000, 315,148 um2
+     - 18,975, 360,082 um2
+   * - core needed, (cells + 301,300 um2 of macros) / 0.56
+     - 1,100,800 um2
+     - 1,181,039 um2
+   * - core, whole rows and sites
+     - 1,280 x 860 um, 1.49:1
+     - 1,331.04 x 888.30 um, 1.498:1
+   * - die
+     -
+     - 1,339.68 x 903.42 um
+   * - utilization at floorplan
+     - 56%
+     - 55.9%
+   * - utilization after placement
+     -
+     - 57% (676,471 um2)
+
+The north and south macros take 2 x 219.77 = 439.5 um of the 888.3 um height,
+which leaves a band of 449 um between their faces, or 409 um inside the halos.
+West of the macros about 645 um remain for the ``clk_dem`` logic.
+
+The top's height follows from the stack. Four partitions of 903.42 um and
+three channels of 20 um make 3,673.7 um. The die was planned at 3,560 um for
+partitions of 860 um and is raised to 3,730.86 um, which leaves about 28.6 um
+at the north and south edges. The width is the 40 um west margin, the
+1,339.68 um partitions, and 1,420.3 um east of the stack. The bank column
+takes 784.5 um of that, 824.5 um with its halos, and 595.8 um remain for the
+receivers, the pending table, the scheduler and the decoder ports. The eight
+banks stack to 8 x 191.34 = 1,530.7 um before their channels, well inside the
+height.
+
+The top's core of 2,791.20 x 3,715.74 um covers 10,371,373 um2. The partitions
+take 4,841,175 um2 and the macros 1,250,307 um2. The top's own cells take
+852,345 um2 at floorplan (45,080 cells, buffers and ties included), so the
+top's utilization is 67.0% at floorplan with the partitions counted as macros,
+and 68% after placement. The plan gave about 60% for 15,000 cells. The top's
+size is set by the stack and the bank column, not by its logic. Standard cells
+fill about 20% of the room left between blocks and macros, which leaves room
+for the crossbar's wiring and for hold cells.
 
 Channels between partitions are 20 um wide, inside the limit of 25 um. Every
 partition pin faces west or east, so no signal crosses the stack in a channel.
-
-No size has been measured in a flow run yet. The first synthesis of each level
-is planned, and the cell counts at ``PENDING_DEPTH`` of 16, 32 and 48 will set
-the parameter.
 
 Timing budgets
 --------------
@@ -786,6 +926,35 @@ AHB inputs and outputs, ``hresetn`` included, have a delay of 9.3 ns (0.5 ns
 minimum) on ``hclk``, because the fabric is across the die. Inside,
 16.948 - 9.3 - 0.509 = 7.14 ns remain, 6.80 ns after the late derate.
 
+Placement timing
+~~~~~~~~~~~~~~~~
+
+Setup slack after placement (run 5 of the placement flow, commit 3604894) is
+taken at slow_1p08V_125C with the 5% derate and the uncertainties above, with
+ideal clocks and placement parasitics, in the func mode. No path fails, and
+every TNS is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``bdf_group`` WNS (ns)
+     - ``bdf_top`` WNS (ns)
+   * - ``clk_core``
+     - +0.967
+     - +0.146
+   * - ``clk_dem``
+     - +0.719
+     - +0.386
+   * - ``hclk``
+     -
+     - +3.542
+
+The top is timed against the partition's placed Liberty view, so its figures
+are estimates. The partition's worst ``clk_core`` path is the port B read of a
+buffer macro into its DOUT register. The top's worst path runs from the
+scheduler's entry registers through the deadline compare into a decoder port.
+
 Clock trees
 -----------
 
@@ -802,7 +971,7 @@ Hold budget
 -----------
 
 Hold-fixing cells take less than 10% of each level's standard-cell area. At
-the planned size that is about 31,500 um2 in a partition, some 1,900
+the measured size that is about 36,000 um2 in a partition, some 2,200
 ``sg13g2_dlygate4sd3_1`` cells (estimate). The area is reported for each level
 by cause, and a cell is counted once, under the first of these causes that one
 of its paths has.
@@ -881,14 +1050,31 @@ check the 7-cycle dispatch, exactly one grant per bank whenever a requester
 asks, no entry granted twice, no terminal over its limit, the single-bit steps
 of the Gray count and the link words held while not accepted.
 
+All 12 runs pass on the current RTL and take about 8 s together in Verilator.
+The ``workload`` run prints ``sym_kept_pct`` 100 and ``dec_stream_pct`` 100.
+The sign-off coverage check passes at both levels. The sign-off mutation check
+needs 85% of the mutants caught, and the bench catches 24 of 30 in
+``bdf_group`` and 23 of 30 in ``bdf_top``, so it fails at both levels. Its
+control-logic part passes at both.
+
 Status
 ------
 
-Sign-off has not been run. No size, slack, insertion delay, skew, hold area or
-IR figure has been measured in a flow run, and every figure above is planned
-or derived from the kit's data. Timing of the top read through the
-partition's abstract views (its LEF and its Liberty model) will remain an
-estimate until flat timing has been run. The first synthesis, the floorplan and
-placement of both levels, the scan stitching and the sign-off runs are
-planned. Their results will be recorded in the run log and take the place of
-the estimates here.
+Sign-off has not been run. The first synthesis, the floorplan and placement
+of both levels and the scan stitching have been run, and their figures are
+given above with the run they come from. Clock trees, routing, hold fixing
+and the IR analysis have not been run, so insertion delay, skew, hold area
+and IR drop are still planned figures. Timing of the top read through the
+partition's abstract views (its LEF and its Liberty model) remains an estimate
+until flat timing has been run.
+
+The following points are open:
+
+* The top's own logic is 36,087 cells at ``PENDING_DEPTH`` = 16, about 2.4
+  times the planned 15,000.
+* The partition is 18,452 cells, 15% above the 16,000 of the statement of
+  work. The planned size above is corrected to the measured one.
+* The top die is 3,730.86 um tall, not the planned 3,560 um.
+* The mutation check fails at both levels (24 and 23 of 30 caught).
+* The top's chains were stitched on a netlist older than run 5, and the
+  stitched databases are copies outside the placement flow.

@@ -1,0 +1,106 @@
+Runs
+====
+
+Each row is one run of the flow on one level. Setup figures are at
+slow_1p08V_125C with 5% derates and the locked uncertainties, with ideal
+clocks before the clock tree. A dash means that the stage did not produce the
+figure. The records beside this table explain the runs that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS setup (ns), worst clock
+     - TNS setup (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - place-1
+     - bdf_group
+     - placement
+     - -2.96 (clk_dem)
+     - not kept
+     - -
+     - -
+     - -
+     - -
+     - placement.rst
+   * - place-1
+     - bdf_top
+     - placement
+     - -12.1 (clk_core)
+     - not kept
+     - -
+     - -
+     - -
+     - -
+     - placement.rst
+   * - place-2
+     - bdf_group
+     - placement
+     - +0.010 (clk_core)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - placement.rst
+   * - place-2
+     - bdf_top
+     - placement
+     - -3.79 (clk_core)
+     - -3,277
+     - -
+     - -
+     - -
+     - -
+     - placement.rst
+   * - place-3
+     - bdf_group
+     - placement
+     - +0.733 (clk_dem)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - placement.rst
+   * - place-3
+     - bdf_top
+     - placement
+     - -0.373 (clk_core)
+     - not kept
+     - -
+     - -
+     - -
+     - -
+     - placement.rst
+   * - place-5
+     - bdf_group
+     - placement
+     - +0.719 (clk_dem)
+     - 0
+     - -
+     - 0 (trial global route)
+     - -
+     - 360,082 at floorplan
+     - placement.rst
+   * - place-5
+     - bdf_top
+     - placement
+     - +0.146 (clk_core)
+     - 0
+     - -
+     - -
+     - -
+     - 852,345 at floorplan
+     - placement.rst
+
+Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
+still changing; run 5 is on the RTL of commit 4e194db with the regrant case
+of commit 3210709, built by the flow of commit 3604894.
