@@ -100,3 +100,15 @@ scheme = "reset"
 from = ["rst_core_n", "rst_dem_n"]
 modes = ["func"]
 reason = "each raw reset reaches only bdf_reset_sync pairs and the other side's reset indicator, a bdf_sync"
+
+# the partition at its own ports, where the top's bench cannot look
+[[extra_bench]]
+top = "bdf_group_tb"
+files = [
+  "rtl/bdf_sync.sv", "rtl/bdf_reset_sync.sv", "rtl/bdf_clock_gate.sv", "rtl/bdf_ram_2p_512x32.sv",
+  "rtl/bdf_symbol_capture.sv", "rtl/bdf_uw_correlator.sv", "rtl/bdf_peak_search.sv", "rtl/bdf_burst_framer.sv",
+  "rtl/bdf_descrambler.sv", "rtl/bdf_pilot_strip.sv", "rtl/bdf_snr_estimator.sv", "rtl/bdf_llr_writer.sv",
+  "rtl/bdf_pingpong_control.sv", "rtl/bdf_link_transmit.sv", "rtl/bdf_group_registers.sv", "rtl/bdf_group.sv",
+  "tb/bdf_group_tb.sv",
+]
+plusargs = ["+dem_phase=3.3", "+dem_phase=7.9"]
