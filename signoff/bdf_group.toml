@@ -73,8 +73,8 @@ reason = "the scan chains' lockup latches, one after each change of clock domain
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every flop to a scan flop with its enable on scan_en, and the chains are stitched after global placement"
+stage = "layout"
+reason = "synthesis maps every flop to a scan flop with its enable on scan_en and its scan input on its own output; the chains, lockup latches and scan ports are stitched after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
