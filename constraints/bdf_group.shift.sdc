@@ -23,4 +23,7 @@ set tester_inputs [get_ports {scan_in* sym_valid sym_i* sym_q* sym_slot sym_tag*
 set_input_delay {*}$tester_side -max 10.0 $tester_inputs
 set_input_delay {*}$tester_side -min 1.0 $tester_inputs
 set_output_delay {*}$tester_side -max 10.0 [all_outputs]
-set_output_delay {*}$tester_side -min -1.0 [all_outputs]
+
+# The outputs feed the top's registers on the same tester clock, not the tester,
+# so their hold budget is the functional one.
+set_output_delay {*}$tester_side -min -0.1 [all_outputs]

@@ -48,7 +48,7 @@ output_ns = [-0.1, 1.0]
 name = "*"
 modes = ["shift"]
 input_ns = [1.0, 10.0]
-output_ns = [-1.0, 10.0]
+output_ns = [-0.1, 10.0]
 
 [[timing.port]]
 name = "*"
