@@ -1,0 +1,138 @@
+set level $::env(MEASURE_LEVEL)
+set database $::env(MEASURE_DB)
+set pattern $::env(MEASURE_HOLD_CELLS)
+set table $::env(MEASURE_TABLE)
+set budget_pct 10.0
+if {![file exists $database]} {
+  puts "measure_hold_cells $level: FAIL, no database at $database"
+  exit 1
+}
+
+# fast corner, scan paths timed beside the functional ones
+set ::env(FLOW_LEVEL) $level
+set ::env(FLOW_CORNER) fast
+set ::env(FLOW_OUT) [file dirname $database]
+set ::env(BDF_SCAN_FREE) 1
+source flow/load.tcl
+set_thread_count 4
+read_db $database
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+
+# standard-cell area and the hold cells among it
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set hold_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  set cell_area [expr {$cell_area + $area}]
+  # a buffer inserted inside a module gets the module's name ahead of its own
+  if {[string match $pattern [lindex [split [$inst getName] /] end]]} {
+    lappend hold_cells [list $inst $area]
+  }
+}
+if {$cell_area == 0} {
+  puts "measure_hold_cells $level: FAIL, no standard cell in $database"
+  exit 1
+}
+
+# A cell counts once, under the first cause that one of its hold paths has. A cell on no timed hold path counts
+# as other.
+set causes {crossing macro_pin scan_chain other}
+foreach cause $causes {
+  set cause_count($cause) 0
+  set cause_area($cause) 0.0
+}
+proc path_cause {path} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  if {$start_clock ne "" && $end_clock ne "" && [get_name $start_clock] ne [get_name $end_clock]} {
+    return 0
+  }
+  set names {}
+  foreach pin [list $start $end] {
+    set name [get_full_name $pin]
+    # a port's name has no divider
+    set ref [expr {[string first / $name] < 0 ? "" : [get_property [get_cells -of_objects $pin] ref_name]}]
+    lappend names $name $ref
+  }
+  lassign $names start_name start_ref end_name end_ref
+  if {[string match RM_IHPSG13_* $start_ref] || [string match RM_IHPSG13_* $end_ref]} {
+    return 1
+  }
+  if {[string match */SCD $end_name] || [string match sg13g2_dllrq* $start_ref] || [string match sg13g2_dllrq* $end_ref]
+      || [string match scan_in* $start_name] || [string match scan_out* $end_name] || [string match */scan_in* $end_name]} {
+    return 2
+  }
+  return 3
+}
+
+set untimed 0
+foreach entry $hold_cells {
+  lassign $entry inst cell_size
+  set output [$inst getFirstOutput]
+  set rank 3
+  if {$output eq "NULL"} {
+    incr untimed
+  } else {
+    set paths [find_timing_paths -through [get_pins [$inst getName]/[[$output getMTerm] getName]] \
+      -path_delay min -group_path_count 8 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      incr untimed
+    }
+    foreach path $paths {
+      set rank [expr {min($rank, [path_cause $path])}]
+    }
+  }
+  set cause [lindex $causes $rank]
+  incr cause_count($cause)
+  set cause_area($cause) [expr {$cause_area($cause) + $cell_size}]
+}
+
+# table
+set hold_area 0.0
+foreach cause $causes {
+  set hold_area [expr {$hold_area + $cause_area($cause)}]
+}
+set lines [list [format "%-12s %7s %12s %9s" cause cells "area um2" "% cells"]]
+foreach cause [concat $causes total] {
+  if {$cause eq "total"} {
+    set cells [llength $hold_cells]
+    set size $hold_area
+  } else {
+    set cells $cause_count($cause)
+    set size $cause_area($cause)
+  }
+  lappend lines [format "%-12s %7d %12.1f %9.2f" [string map {_ " "} $cause] $cells $size [expr {100.0 * $size / $cell_area}]]
+}
+set stream [open $table w]
+puts $stream [format "Hold cells of %s (%s) in %s, against %.0f um2 of standard cells" $level $pattern $database $cell_area]
+puts $stream ""
+puts $stream [join $lines "\n"]
+close $stream
+puts [join $lines "\n"]
+if {$untimed} {
+  puts "note: $untimed hold cells lie on no timed hold path and count as other"
+}
+
+set share [expr {100.0 * $hold_area / $cell_area}]
+foreach cause $causes {
+  puts [format "FIGURE hold_%s_um2 %.1f" $cause $cause_area($cause)]
+}
+puts [format "FIGURE hold_cells %d" [llength $hold_cells]]
+puts [format "FIGURE hold_area_um2 %.1f" $hold_area]
+puts [format "FIGURE hold_area_pct %.3f" $share]
+if {$share >= $budget_pct} {
+  puts [format "MISS hold cells take %.2f%% of the standard-cell area, under %.0f%% allowed" $share $budget_pct]
+  puts "measure_hold_cells $level: FAIL"
+  exit 1
+}
+puts "measure_hold_cells $level: PASS"
