@@ -5,16 +5,31 @@ export FLOW_HOME ?= /opt/orfs/flow
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 KIT := flow/config/kit.tcl flow/load.tcl flow/setup.tcl
-VIEWS := build/bdf_group/views
 CORNERS := slow typ fast
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# the top places against the partition's placed views, and builds its tree and routes against the routed ones
+VIEWS := build/bdf_group/views
+EARLY_VIEWS := build/bdf_group/views_place
+view_files = $(1)/$(2).lef $(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib)
 
 sdc = constraints/$(1).func.sdc
 sdc_files = $(call sdc,$(1)) $(wildcard constraints/bdf_common.sdc)
 env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_SDC=$(call sdc,$(1)) FLOW_VIEWS=$(VIEWS)
-views_bdf_top := $(VIEWS)/bdf_group.lef $(foreach corner,$(CORNERS),$(VIEWS)/bdf_group_$(corner).lib)
+early_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_SDC=$(call sdc,$(1)) FLOW_VIEWS=$(EARLY_VIEWS)
+early_views_bdf_top := $(call view_files,$(EARLY_VIEWS),bdf_group)
+views_bdf_top := $(call view_files,$(VIEWS),bdf_group)
 
-.PHONY: all ci-flow views-bdf_group $(addprefix clean-,$(LEVELS))
-all: place-bdf_group place-bdf_top
+# layout of the cells and macros for the GDS
+sram_masters := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+gds_lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(sram_masters:%=$(SRAM)/lef/%.lef) \
+  $(if $(filter bdf_top,$(1)),$(VIEWS)/bdf_group.lef)
+gds_inputs = $(PLATFORM)/gds/sg13g2_stdcell.gds $(sram_masters:%=$(SRAM)/gds/%.gds) \
+  $(if $(filter bdf_top,$(1)),build/bdf_group/6_final.gds)
+
+.PHONY: all ci-flow handoff signoff views-early $(addprefix clean-,$(LEVELS))
+all: final-bdf_group final-bdf_top
 
 synth-%:
 	@$(STAGE) synth-$* build/$*/logs/1_synth.log \
@@ -23,38 +38,112 @@ synth-%:
 	  -- env $(call env,$*) FLOW_RTL="$(RTL_FILES)" yosys -c flow/synth.tcl
 	@cat build/$*/reports/synth_stat.rpt
 
-floorplan-bdf_top: views-bdf_group
+floorplan-bdf_top: views-early
 floorplan-%: synth-%
 	@$(STAGE) floorplan-$* build/$*/logs/2_floorplan.log \
-	  -i "build/$*/1_synth.v $(call sdc_files,$*) flow/floorplan.py flow/tracks.tcl flow/pdn_$*.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -i "build/$*/1_synth.v $(call sdc_files,$*) flow/floorplan.py flow/tracks.tcl flow/pdn_$*.tcl $(KIT) flow/config/$*.tcl $(early_views_$*)" \
 	  -o build/$*/2_floorplan.odb \
-	  -- env $(call env,$*) openroad -no_init -no_splash -exit -python flow/floorplan.py
+	  -- env $(call early_env,$*) openroad -no_init -no_splash -exit -python flow/floorplan.py
 	@grep -h "^floorplan:" build/$*/logs/2_floorplan.log
 
 # placement repairs with scan_en and test_mode left free, so that their nets are buffered like any
 # other, and reports in the functional mode, as sign-off times it
 gpl-%: floorplan-%
 	@$(STAGE) gpl-$* build/$*/logs/3_gpl.log \
-	  -i "build/$*/2_floorplan.odb $(call sdc_files,$*) flow/gpl.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -i "build/$*/2_floorplan.odb $(call sdc_files,$*) flow/gpl.tcl $(KIT) flow/config/$*.tcl $(early_views_$*)" \
 	  -o build/$*/3_gpl.odb \
-	  -- env $(call env,$*) BDF_SCAN_FREE=1 $(OPENROAD) flow/gpl.tcl
+	  -- env $(call early_env,$*) BDF_SCAN_FREE=1 $(OPENROAD) flow/gpl.tcl
 
-place-%: gpl-%
+place-%: scan-stitch-%
 	@$(STAGE) place-$* build/$*/logs/3_place.log \
-	  -i "build/$*/3_gpl.odb $(call sdc_files,$*) flow/place.tcl flow/report.tcl flow/timing_setup.tcl flow/timing_report.tcl flow/image.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -i "build/$*/3_scan.odb $(call sdc_files,$*) flow/place.tcl flow/report.tcl flow/timing_setup.tcl flow/timing_report.tcl flow/image.tcl $(KIT) flow/config/$*.tcl $(early_views_$*)" \
 	  -o "build/$*/3_place.odb build/$*/reports/place_timing.rpt build/$*/reports/place.png" \
-	  -- sh -c '$(call env,$*) BDF_SCAN_FREE=1 $(OPENROAD) flow/place.tcl && \
-	    $(call env,$*) $(OPENROAD) flow/report.tcl && \
-	    $(call env,$*) FLOW_DB=build/$*/3_place.odb FLOW_PNG=build/$*/reports/place.png QT_QPA_PLATFORM=offscreen \
+	  -- sh -c '$(call early_env,$*) BDF_SCAN_FREE=1 $(OPENROAD) flow/place.tcl && \
+	    $(call early_env,$*) $(OPENROAD) flow/report.tcl && \
+	    $(call early_env,$*) FLOW_DB=build/$*/3_place.odb FLOW_PNG=build/$*/reports/place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -gui flow/image.tcl'
 	@grep -h "^timing:\|^Design area" build/$*/logs/3_place.log
 
-views-bdf_group: place-bdf_group
-	@$(STAGE) views-bdf_group build/bdf_group/logs/views.log \
+# extra hold margin at the partition's SRAM inputs: placement's estimate puts the registers' clock up to 0.5 ns later
+# than extraction does, and the SRAM taps, with less tree below them, much less so
+SRAM_HOLD_MARGIN_bdf_group := 0.6
+
+# the tree, then setup and hold repair with the slow and fast corners loaded together
+cts-bdf_top: views-bdf_group
+cts-%: place-%
+	@$(STAGE) cts-$* build/$*/logs/4_cts.log \
+	  -i "build/$*/3_place.odb $(call sdc_files,$*) flow/cts.tcl flow/timing_setup.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -o build/$*/4_cts.odb \
+	  -- env $(call env,$*) BDF_SCAN_FREE=1 FLOW_CORNERS="slow fast" FLOW_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$*) $(OPENROAD) flow/cts.tcl
+	@grep -h "^cts:\|^worst slack\|^tns" build/$*/logs/4_cts.log
+
+views-early: place-bdf_group
+	@$(STAGE) views-early build/bdf_group/logs/views_place.log \
 	  -i "build/bdf_group/3_place.odb $(call sdc_files,bdf_group) flow/views.tcl $(KIT) flow/config/bdf_group.tcl" \
-	  -o "$(views_bdf_top)" \
-	  -- sh -c '$(foreach corner,$(CORNERS),$(call env,bdf_group) FLOW_CORNER=$(corner) BDF_TIMING_VIEWS=1 \
-	    $(OPENROAD) flow/views.tcl &&) true'
+	  -o "$(early_views_bdf_top)" \
+	  -- sh -c '$(foreach corner,$(CORNERS),$(call early_env,bdf_group) FLOW_DB=build/bdf_group/3_place.odb \
+	    FLOW_CORNER=$(corner) BDF_TIMING_VIEWS=1 $(OPENROAD) flow/views.tcl &&) true'
+
+# global route, antenna repair and the timing read that decide whether detailed routing starts
+grt-%: cts-%
+	@$(STAGE) grt-$* build/$*/logs/5_1_grt.log \
+	  -i "build/$*/4_cts.odb $(call sdc_files,$*) flow/grt.tcl flow/timing_setup.tcl flow/timing_report.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -o "build/$*/5_1_grt.odb build/$*/reports/grt_timing.rpt" \
+	  -- env $(call env,$*) FLOW_CORNERS="slow fast" FLOW_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$*) $(OPENROAD) flow/grt.tcl
+	@grep -h "^timing:\|overflow\|^grt:\|violations" build/$*/logs/5_1_grt.log | grep -v "^\[INFO GRT-0" | tail -20
+
+route-%: grt-%
+	@$(STAGE) route-$* build/$*/logs/5_2_route.log \
+	  -i "build/$*/5_1_grt.odb flow/drt.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -o build/$*/5_route.odb \
+	  -- env $(call env,$*) $(OPENROAD) flow/drt.tcl
+	@grep -h "Total number of violations\|violations =\|antenna" build/$*/logs/5_2_route.log | tail -4
+
+# database, DEF, netlist and SPEF, a timing report at slow and at fast, the GDS and a picture
+final-bdf_top: views-bdf_group
+final-%: route-%
+	@$(STAGE) final-$* build/$*/logs/6_final.log \
+	  -i "build/$*/5_route.odb $(call sdc_files,$*) flow/final.tcl flow/timing_setup.tcl flow/timing_report.tcl flow/gds.py flow/image.tcl $(KIT) flow/config/$*.tcl $(views_$*) $(call gds_inputs,$*)" \
+	  -o "build/$*/6_final.odb build/$*/6_final.gds build/$*/reports/route_timing.rpt build/$*/reports/route.png" \
+	  -- sh -c '$(call env,$*) FLOW_CORNER=slow $(OPENROAD) flow/final.tcl && \
+	    $(call env,$*) FLOW_CORNER=fast $(OPENROAD) flow/final.tcl && \
+	    cat build/$*/reports/route_timing_slow.rpt build/$*/reports/route_timing_fast.rpt > build/$*/reports/route_timing.rpt && \
+	    klayout -zz -r flow/gds.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \
+	      -rd lefs="$(call gds_lefs,$*)" -rd def_file=build/$*/6_final.def -rd gds="$(call gds_inputs,$*)" \
+	      -rd top=$* -rd out=build/$*/6_final.gds && \
+	    $(call env,$*) FLOW_DB=build/$*/6_final.odb FLOW_PNG=build/$*/reports/route.png FLOW_IMAGE_ROUTING=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/image.tcl'
+	@grep -h "^timing:\|^gds:\|^final:" build/$*/logs/6_final.log
+
+# hand-off views from the routed database: abstract, Liberty a corner a session, netlist, SPEF, GDS and SDC
+views-%: final-%
+	@$(STAGE) views-$* build/$*/logs/views.log \
+	  -i "build/$*/6_final.odb build/$*/6_final_slow.spef build/$*/6_final_fast.spef build/$*/6_final.gds $(call sdc_files,$*) flow/views.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -o "$(call view_files,build/$*/views,$*)" \
+	  -- sh -c '$(foreach corner,$(CORNERS),$(call env,$*) FLOW_VIEWS_OUT=build/$*/views FLOW_DB=build/$*/6_final.odb \
+	    FLOW_SPEF=build/$*/6_final_$(if $(filter fast,$(corner)),fast,slow).spef FLOW_CORNER=$(corner) BDF_TIMING_VIEWS=1 \
+	    $(OPENROAD) flow/views.tcl &&) \
+	    cp build/$*/6_final.v build/$*/views/$*.v && cp build/$*/6_final.gds build/$*/views/$*.gds && \
+	    cp build/$*/6_final_slow.spef build/$*/views/$*_slow.spef && cp build/$*/6_final_fast.spef build/$*/views/$*_fast.spef && \
+	    cp constraints/$*.func.sdc build/$*/views/$*.sdc && cp constraints/$*.shift.sdc build/$*/views/$*.shift.sdc && \
+	    cp constraints/bdf_common.sdc build/$*/views/'
+
+handoff: views-bdf_group views-bdf_top
+	@for level in $(LEVELS); do \
+	  mkdir -p build/handoff/$$level && cp build/$$level/views/* build/handoff/$$level/ || exit 1; \
+	done
+	@ls -l build/handoff/*
+
+# every level from a clean checkout to GDS, then sign-off and the project's own checks; not for CI
+signoff_checks := scan-sim fourstate $(if $(wildcard scripts/measure.mk),$(addprefix measure-,$(LEVELS)))
+
+signoff: $(addprefix clean-,$(LEVELS))
+	$(MAKE) --no-print-directory final-bdf_group
+	$(MAKE) --no-print-directory final-bdf_top
+	$(MAKE) --no-print-directory handoff
+	signoff run signoff/bdf_group.toml -j 8 --out build/signoff/bdf_group
+	signoff run signoff/bdf_top.toml -j 8 --out build/signoff/bdf_top
+	$(MAKE) --no-print-directory $(signoff_checks)
 
 # the checks pass on the placed partition, and catch every fault planted in a broken copy of it
 ci-flow: gpl-bdf_group
@@ -78,3 +167,5 @@ $(addprefix clean-,$(LEVELS)):
 	rm -rf build/$(subst clean-,,$@)
 
 -include scripts/ci.mk
+-include scripts/scan.mk
+-include scripts/measure.mk

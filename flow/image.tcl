@@ -7,7 +7,12 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-if {$image_density_map} {
+if {[info exists ::env(FLOW_IMAGE_ROUTING)]} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+} elseif {$image_density_map} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
 

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $out/3_gpl.odb
+read_db $out/3_scan.odb
 source flow/setup.tcl
 read_sdc $::env(FLOW_SDC)
 source flow/timing_setup.tcl

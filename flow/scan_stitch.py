@@ -6,7 +6,8 @@ import sys
 
 import odb
 
-SCAN_FLOP = "sg13g2_sdfrbpq_1"
+# placement may size a scan flop up
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 LOCKUP = "sg13g2_dllrq_1"
 TIE_HIGH = "sg13g2_tiehi"
 TIE_LOW = "sg13g2_tielo"
@@ -76,17 +77,29 @@ def clock_of(iterm):
     return None, inverted
 
 
+def behind_buffers(net):
+    """Net ahead of any buffers that placement put on a flop's output."""
+    for _ in range(20):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            return net
+        net = drivers[0].getInst().findITerm("A").getNet()
+        if net is None:
+            return None
+    return net
+
+
 # scan flops by domain and edge
 flops = {}
 falling_edge = set()
 for inst in block.getInsts():
     master = inst.getMaster().getName()
-    if re.match(r"sg13g2_df|sg13g2_sdf", master) and master != SCAN_FLOP:
-        fail(f"{inst.getName()} is a {master}, not a {SCAN_FLOP}")
-    if master != SCAN_FLOP:
+    if re.match(r"sg13g2_df|sg13g2_sdf", master) and not SCAN_FLOP.match(master):
+        fail(f"{inst.getName()} is a {master}, not a sg13g2_sdfrbpq")
+    if not SCAN_FLOP.match(master):
         continue
     q_net = inst.findITerm("Q").getNet()
-    if inst.findITerm("SCD").getNet() is None or inst.findITerm("SCD").getNet() != q_net:
+    if inst.findITerm("SCD").getNet() is None or behind_buffers(inst.findITerm("SCD").getNet()) != q_net:
         fail(f"{inst.getName()}: scan input is not tied to its own output, so the database is already stitched")
     domain, falling = clock_of(inst.findITerm("CLK"))
     if domain not in DOMAINS[level]:

@@ -20,9 +20,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# design and bench at both levels
+# design, bench and mutants at both levels
 ci-function-bdf_group ci-function-bdf_top:
-	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench -j 4 --out build/ci/$(@:ci-function-%=%)/function
+	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,mutants -j 8 --out build/ci/$(@:ci-function-%=%)/function
 
 # constraints before routing: the partition as placed, the top as synthesized, with the partition's views once
 # the top's floorplan has made them
@@ -33,9 +33,11 @@ ci-early-bdf_top:
 	$(MAKE) --no-print-directory synth-bdf_top
 	signoff run signoff/bdf_top.toml --early build/bdf_top/1_synth.v -j 4 --out build/ci/bdf_top/early
 
-# floorplan and scan targets; the top only as floorplanned, since its placement takes longer than CI allows
+# floorplan and scan targets, the partition's chains as stitched; the top only as floorplanned, since its placement
+# takes longer than CI allows
 ci-floorplan-bdf_group:
-	scripts/check_floorplan.py --level bdf_group --odb build/bdf_group/3_gpl.odb
+	$(MAKE) --no-print-directory scan-stitch-bdf_group
+	scripts/check_floorplan.py --level bdf_group --odb build/bdf_group/3_scan.odb
 
 ci-floorplan-bdf_top:
 	$(MAKE) --no-print-directory floorplan-bdf_top

@@ -16,3 +16,6 @@ set place_density 0.62
 set place_timing_driven 1
 set place_routability_driven 1
 set image_density_map 0
+
+# routing
+set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -20,3 +20,6 @@ set place_timing_driven 1
 set place_routability_driven 1
 # at the top's scale single cells are not drawn, so the picture shows their density
 set image_density_map 1
+
+# routing
+set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

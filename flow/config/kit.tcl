@@ -25,3 +25,20 @@ set scan_flop sg13g2_sdfrbpq_1
 
 # clock gates and lockup latches are instantiated on purpose, delay cells are kept for hold repair
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd* sg13g2_dllrq_1}
+
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_lead 0.8
+set hold_margin 0.04
+set hold_buffer_percent 10
+
+# routing
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/sg13g2.lyt
+set stdcell_gds $platform_dir/gds/sg13g2_stdcell.gds

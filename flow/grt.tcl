@@ -1,0 +1,84 @@
+source flow/load.tcl
+read_db $out/4_cts.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/timing_setup.tcl
+set block [ord::get_db_block]
+
+# partition pins
+# The partition's abstract carries no antenna values, so a diode goes beside each of its inputs and beside
+# each gate that it drives.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set inst [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diodes
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $synth_blackboxes [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [$box yMin]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+if {$diodes} {
+  puts "grt: $diodes antenna diodes at partition pins"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
+foreach {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
+
+# antennas before the timing read, since the diodes load the nets
+repair_antennas $diode_cell -iterations 3
+global_connect
+check_antennas -report_file $out/reports/grt_antenna.rpt
+
+# hold again on the routes' parasitics, with the same wider margin at the SRAM clock pins
+estimate_parasitics -global_routing
+if {[info exists ::env(FLOW_SRAM_HOLD_MARGIN)] && $::env(FLOW_SRAM_HOLD_MARGIN) ne ""} {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"] {
+    if {[lsearch {A_CLK B_CLK} [get_property $pin lib_pin_name]] >= 0} {
+      set_clock_uncertainty -hold [expr {0.05 + $::env(FLOW_SRAM_HOLD_MARGIN)}] $pin
+    }
+  }
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_incremental.rpt
+global_connect
+
+estimate_parasitics -global_routing
+source flow/timing_report.tcl
+timing_report $out/reports/grt_timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $out/5_1_grt.odb
