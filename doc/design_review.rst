@@ -109,8 +109,9 @@ exist yet.
      - The macro clock is tapped about 0.8 ns early at slow. Setup into the
        macro is checked again, and the remaining hold cells count under macro
        pin.
-     - Sign-off timing at the slow and fast corners, and the hold report by
-       cause (planned).
+     - Sign-off timing at the slow and fast corners (first whole run of the
+       partition: every functional hold item passed), and the hold report by
+       cause (``scripts/measure_hold_cells.tcl``).
    * - DR-10
      - The 2P macro spreads DOUT and DIN over its whole 685 um face, so the
        ``clk_core`` registers cannot sit only at the east end of the band.
@@ -146,9 +147,10 @@ exist yet.
        build for insertion, skew and flat timing. The outline joins the
        limits as a die area goal at RTL freeze.
      - Utilization in the floorplan and scan check in CI, with a bad
-       floorplan that it must reject. Scripts for insertion delay and for skew
-       within a domain and across the hierarchy (planned), each to be seen to
-       fail once on a bad input.
+       floorplan that it must reject. ``scripts/measure_floorplan.py`` and
+       ``scripts/measure_clock_tree.py`` for utilization, insertion delay and
+       skew within a domain and across the hierarchy, each with a bad input
+       that must make it fail (``make measure-bad``).
    * - DR-14
      - The cell limit is locked at about twice the planned size (32,000 in a
        partition), and the size check admits up to 1.5 times that, 48,000

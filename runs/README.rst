@@ -101,6 +101,37 @@ something.
      - 852,345 at floorplan
      - placement.rst
 
+   * - route-1
+     - bdf_group
+     - GDS
+     - +1.888 (clk_core, slow, extracted)
+     - 0
+     - -0.006 ns fast, 2 endpoints
+     - 0
+     - 0 (router)
+     - 410,864
+     - route_bdf_group.rst
+   * - signoff-1
+     - bdf_group
+     - whole sign-off
+     - +0.683
+     - 0 in func
+     - -0.955 ns (shift, outputs)
+     - 0
+     - 0 (KLayout deck)
+     - 406,490
+     - signoff_bdf_group_1.rst
+   * - cts-1
+     - bdf_top
+     - clock tree; global route stopped
+     - -0.03 (clk_core, placement estimate)
+     - -0.07
+     - +0.04 ns (estimate)
+     - not converged after 30 min
+     - -
+     - 1,053,702
+     - this table
+
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
 of commit 3210709, built by the flow of commit 3604894.
