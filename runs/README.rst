@@ -121,6 +121,16 @@ something.
      - 0 (KLayout deck)
      - 406,490
      - signoff_bdf_group_1.rst
+   * - signoff-2
+     - bdf_group
+     - whole sign-off (partly recorded)
+     - +0 or better in func
+     - 0 in func
+     - -0.105 ns (shift, between trees)
+     - 0
+     - not recorded
+     - -
+     - signoff_bdf_group_2.rst
    * - cts-1
      - bdf_top
      - clock tree; global route stopped

@@ -23,7 +23,7 @@ placement parasitics or an abstract of the partition.
 |---|---|---|---|
 | clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | partition +0.683 ns (worst func corner); top not routed (-0.03 ns at its clock tree, estimate) | signoff-1, cts-1 |
 | clk_dem 100 MHz, hclk 59 MHz, setup | slack >= 0 | partition clk_dem +2.163 ns at slow extracted; top hclk +3.542 ns at placement (estimate) | route-1, place-5 |
-| Hold at slow, typical and fast | slack >= 0 | partition func: +0.166, +0.087, +0.017 ns; shift: -0.955 ns (outputs, budget since changed) and -0.073 ns (internal); top not judged | signoff-1 |
+| Hold at slow, typical and fast | slack >= 0 | partition func: all pass; shift: -0.105 ns (between its two trees) and -0.063 ns (outputs); top not judged | signoff-1, signoff-2 |
 | Hold-fixing cells | < 10% of std-cell area, each level | partition 1.1% (591 cells); top 2.2% at its clock tree (script count) | route-1, cts-1 |
 | Insertion delay | 2.7 ns in partition, 5.1 ns through hierarchy | partition clk_core 1.48 ns, clk_dem 1.92 ns; top clk_core 4.04 ns at its clock tree (estimate) | route-1, cts-1 |
 | Skew within a domain | 0.6 ns | partition 0.15 ns (clk_core), 0.37 ns (clk_dem); top clk_core 0.649 ns at its clock tree (estimate, open) | route-1, cts-1 |
@@ -53,9 +53,10 @@ Open (each is listed in `signoff/pending` with its figure):
 - The top is not routed. Its global route had not converged after 30 minutes;
   the crossbar gathers at the centre of the bank column and congests Metal4
   there. It has no GDS, views, flat timing or whole sign-off run yet.
-- Partition: scan-shift hold on paths between its two clock trees, one antenna
-  net, and no recorded figures yet. A second whole run with the corrected
-  configuration has not finished.
+- Partition: scan-shift hold on paths between its two clock trees (-0.105 ns)
+  and at its outputs (-0.063 ns), and no recorded figures yet. In the second
+  whole run, on the final database and the corrected configuration,
+  equivalence and antenna pass.
 - Partition utilization is 59.9% after routing against 56%.
 - The top's own logic is 36,087 cells against the planned 15,000, at the
   smallest accepted pending-table depth. No function was cut.
