@@ -124,7 +124,7 @@ something.
    * - signoff-2
      - bdf_group
      - whole sign-off (partly recorded)
-     - +0 or better in func
+     - all func items pass
      - 0 in func
      - -0.105 ns (shift, between trees)
      - 0
