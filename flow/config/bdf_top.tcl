@@ -22,4 +22,6 @@ set place_routability_driven 1
 set image_density_map 1
 
 # routing
-set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# the banks leave only Metal5 and TopMetal1 to cross the column, so those
+# layers keep nearly all their tracks; never 0, which the router reads as unblocked
+set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
