@@ -50,9 +50,11 @@ simulation; the partition routed to GDS, clean in DRC and LVS; CI.
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- The top is not routed. Its global route had not converged after 30 minutes;
-  the crossbar gathers at the centre of the bank column and congests Metal4
-  there. It has no GDS, views, flat timing or whole sign-off run yet.
+- The top is not routed. Its global route had not converged after 30 minutes:
+  the banks leave only Metal5 and TopMetal1 to cross the column. Trials at
+  global route with those layers less derated cut overflow from 450 to 5
+  (`runs/grt_bdf_top.rst`); the setting is in the flow but not yet run. The
+  top has no GDS, views, flat timing or whole sign-off run yet.
 - Partition: scan-shift hold on paths between its two clock trees (-0.105 ns)
   and at its outputs (-0.063 ns), and no recorded figures yet. In the second
   whole run, on the final database and the corrected configuration,
