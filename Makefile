@@ -97,7 +97,7 @@ grt-%: cts-%
 	@grep -h "^timing:\|overflow\|^grt:\|violations" build/$*/logs/5_1_grt.log | grep -v "^\[INFO GRT-0" | tail -20
 
 # the top's router stops after 12 passes (see flow/drt.tcl)
-DRT_END_ITER_bdf_top := 12
+DRT_END_ITER_bdf_top := 20
 
 route-%: grt-%
 	@$(STAGE) route-$* build/$*/logs/5_2_route.log \

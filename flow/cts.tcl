@@ -118,9 +118,35 @@ foreach item $sram_clocks {
     set best $root
   }
   $iterm connect $best
-  lappend taps [list $iterm $mean]
+  lappend taps [list $iterm $mean $target]
 }
 estimate_parasitics -placement
+
+# A tap that comes earlier than the target gets buffers ahead of the pin: the taps alone left the top's banks
+# 1.0 to 1.4 ns ahead of their registers at this estimate and 1.5 ns at sign-off, against a lead of 0.8.
+# A level asks for it with sram_lead_buffers (the partition, signed off without, does not).
+set sram_delay_buffer sg13g2_buf_4
+foreach item [expr {[info exists sram_lead_buffers] && $sram_lead_buffers ? $taps : {}}] {
+  lassign $item iterm mean target
+  set inst_name [[$iterm getInst] getName]
+  set pin_name [[$iterm getMTerm] getName]
+  set pin [get_pins $inst_name/$pin_name]
+  set added 0
+  while {$added < 12} {
+    set now [clock_arrival $iterm]
+    # about 0.1 ns a buffer: stop within half of that
+    if {$target - $now < 0.05} {
+      break
+    }
+    insert_buffer -load_pins $pin -buffer_cell $sram_delay_buffer -buffer_name sram_lead_${added}_[string map {. _ / _ [ _ ] _} $inst_name]
+    incr added
+    estimate_parasitics -placement
+  }
+  if {$added} {
+    puts [format "cts: %s/%s %d buffers ahead of it, now %.3f ns against a target of %.3f ns" $inst_name $pin_name \
+      $added [clock_arrival $iterm] $target]
+  }
+}
 
 # hclk follows clk_core's insertion, since their paths are timed as one clk_core cycle both ways: a chain of
 # buffers at its root takes up the difference
@@ -169,12 +195,80 @@ foreach {follower leader} {hclk clk_core} {
   puts [format "cts: %s registers moved from %.3f to %.3f ns by %d buffers, %s registers at %.3f ns" $follower \
     $start [mean [register_arrivals $follower_net]] $added $leader $target]
 }
+
+# clk_dem reaches no register of the top, only the partitions' pins. In scan shift one clock drives all three
+# ports, so the partitions' clk_dem registers have to meet their clk_core registers: the clk_dem pins are
+# brought to the clk_core pins' arrival plus the difference of the two clocks' latency inside the partition,
+# which its slow view gives as max_clock_tree_path.
+proc block_clock_latency {lib pin_name} {
+  set file [open $lib r]
+  set in_pin 0
+  set in_arc 0
+  set latency ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set in_pin [expr {$name eq $pin_name}]
+      set in_arc 0
+    } elseif {$in_pin && [regexp {timing_type\s*:\s*max_clock_tree_path} $line]} {
+      set in_arc 1
+    } elseif {$in_pin && $in_arc && [regexp {values\("([0-9.eE+-]+)"\)} $line -> value]} {
+      set latency [expr {$latency eq "" ? $value : max($latency, $value)}]
+    }
+  }
+  close $file
+  if {$latency eq ""} {
+    error "cts: no max_clock_tree_path for $pin_name in $lib"
+  }
+  return $latency
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $synth_blackboxes [[$inst getMaster] getName]] >= 0} {
+    lappend partitions $inst
+  }
+}
+if {[llength $partitions] && [$block findNet clk_dem] ne "NULL"} {
+  set block_lib $::env(FLOW_VIEWS)/[[[lindex $partitions 0] getMaster] getName]_slow.lib
+  set core_latency [block_clock_latency $block_lib clk_core]
+  set dem_latency [block_clock_latency $block_lib clk_dem]
+  proc partition_pin_mean {partitions pin_name} {
+    set arrivals {}
+    foreach inst $partitions {
+      lappend arrivals [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+    }
+    return [mean $arrivals]
+  }
+  set target [expr {[partition_pin_mean $partitions clk_core] + $core_latency - $dem_latency}]
+  set start [partition_pin_mean $partitions clk_dem]
+  set added 0
+  set step 0.0
+  while {$added < 80} {
+    set now [partition_pin_mean $partitions clk_dem]
+    if {$added == 1} {
+      set step [expr {$now - $start}]
+    }
+    if {$target - $now < 0.5 * max($step, 0.05)} {
+      break
+    }
+    set count [expr {$added == 0 || $step <= 0.0 ? 1 : max(1, int(($target - $now) / $step + 0.5) - 1)}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net clk_dem -buffer_cell $cts_balance_buffer -buffer_name clk_dem_balance_$added
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "cts: partition clk_dem pins moved from %.3f to %.3f ns by %d buffers, against %.3f ns (clk_core pins %.3f ns, latency inside %.3f and %.3f ns)" \
+    $start [partition_pin_mean $partitions clk_dem] $added $target [partition_pin_mean $partitions clk_core] \
+    $core_latency $dem_latency]
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 foreach item $taps {
-  lassign $item iterm mean
+  lassign $item iterm mean target
   puts [format "cts: %s/%s on %s, %.3f ns against registers at %.3f ns" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [[$iterm getNet] getName] [clock_arrival $iterm] $mean]
 }

@@ -136,6 +136,8 @@ if level == "bdf_group" and macros:
 groups = []
 banks = []
 others = []
+# strips between bank pairs where no cell may stand (x0, y0, x1, y1 in um)
+pair_gaps = []
 if level == "bdf_top":
     for inst in macros:
         master = inst.getMaster().getName()
@@ -177,6 +179,11 @@ if level == "bdf_top":
             place(pair[0], column_x, pair_top - bank_height, "R0")
             if len(pair) > 1:
                 place(pair[1], column_x, pair_top - pair_height, "MX")
+            # The gap below a pair faces the banks' pinless edges. Cells placed there served pins a whole
+            # bank away, and their wires crossing the bank left the router's 505 violations over u_bank4.
+            if index + 1 < len(pairs):
+                pair_gaps.append((column_x, pair_top - pair_height - pair_gap, column_x + bank_width,
+                                  pair_top - pair_height))
     # the burst time plan at the south edge, pins facing north
     for inst in others:
         width, height = size(inst)
@@ -194,6 +201,9 @@ for inst in macros:
     box = inst.getBBox()
     odb.dbBlockage_create(block, max(box.xMin() - to_dbu(halo), core.xMin()), max(box.yMin() - to_dbu(halo), core.yMin()),
                           min(box.xMax() + to_dbu(halo), core.xMax()), min(box.yMax() + to_dbu(halo), core.yMax()))
+for x0, y0, x1, y1 in pair_gaps:
+    odb.dbBlockage_create(block, to_dbu(x0 - halo), to_dbu(y0), to_dbu(x1 + halo), to_dbu(y1))
+    print(f"blockage between bank pairs {x0 - halo:.2f} {y0:.2f} {x1 + halo:.2f} {y1:.2f}")
 
 
 # pins

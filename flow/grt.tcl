@@ -55,7 +55,9 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
 
 # antennas before the timing read, since the diodes load the nets
-repair_antennas $diode_cell -iterations 3
+# A level may ask for a margin, since the router's layers can differ from the guides'
+repair_antennas $diode_cell -iterations 3 \
+  {*}[expr {[info exists grt_antenna_margin] ? [list -ratio_margin $grt_antenna_margin] : {}}]
 global_connect
 check_antennas -report_file $out/reports/grt_antenna.rpt
 
@@ -63,7 +65,8 @@ check_antennas -report_file $out/reports/grt_antenna.rpt
 # block Metal1 to Metal4, and placement's straight-line estimate misses that by up to 5 ns
 estimate_parasitics -global_routing
 if {[info exists ::env(FLOW_GRT_SETUP)] && $::env(FLOW_GRT_SETUP)} {
-  repair_design
+  # with the level's margins on slew and capacitance, since routed wires come out longer than their guides
+  repair_design {*}[expr {[info exists grt_repair_margin] ? [list -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin] : {}}]
   repair_timing -setup -skip_last_gasp
   global_route -start_incremental
   detailed_placement

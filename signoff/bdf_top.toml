@@ -1,6 +1,8 @@
 include = "signoff/bdf_top.limits.toml"
 design = "signoff/designs/bdf_top.json"
 related_clocks = [["clk_core", "hclk"]]
+# the top's drc and extraction run over an hour on this die
+patience = 4
 
 [files]
 synth = "build/bdf_top/1_synth.v"

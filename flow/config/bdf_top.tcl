@@ -29,3 +29,11 @@ set image_density_map 1
 # With Metal3 at 0.5, 14 tiles still overflowed after 50 iterations, all at the west mouth of the
 # middle pair's channel, where the crossbar's read data turns into the channel.
 set grt_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+
+# clock tree: buffers ahead of an SRAM clock pin whose tap comes earlier than the registers less the lead
+set sram_lead_buffers 1
+
+# global route: margins for the first route's misses (326 pins over the slew limit and 196 nets over the
+# antenna ratio, where the router's wires came out longer than the guides)
+set grt_repair_margin 20
+set grt_antenna_margin 20
