@@ -26,6 +26,12 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
+# A level may ask for buffers on long clock wires: the top's first tree left leaves spread over 1,000 um
+# (gated clocks of the decoder ports), with 574 ps of clock slew at typical against 150.
+if {[info exists cts_repair_clock_nets] && $cts_repair_clock_nets} {
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 global_connect
 
 write_db $out/4_cts_tree.odb

@@ -37,3 +37,6 @@ set sram_lead_buffers 1
 # antenna ratio, where the router's wires came out longer than the guides)
 set grt_repair_margin 20
 set grt_antenna_margin 20
+
+# clock tree: buffers on long clock wires after the tree is built
+set cts_repair_clock_nets 1
