@@ -14,6 +14,14 @@ if {[info exists ::env(FLOW_DRT_END_ITER)] && $::env(FLOW_DRT_END_ITER) ne ""} {
   lappend drt_options -droute_end_iter $::env(FLOW_DRT_END_ITER) -drc_report_iter_step 1
 }
 detailed_route -output_drc $out/reports/drt_violations.rpt -verbose 1 {*}$drt_options
+# A level may ask for one round of diodes on the routed wires and a second route where they went in: the top's
+# first route left 196 nets over the antenna ratio.
+if {[info exists drt_antenna_repair] && $drt_antenna_repair && [check_antennas]} {
+  if {[repair_antennas $diode_cell -iterations 1]} {
+    global_connect
+    detailed_route -output_drc $out/reports/drt_violations_antenna.rpt -verbose 1 {*}$drt_options
+  }
+}
 check_antennas -report_file $out/reports/drt_antenna.rpt
 
 write_db $out/5_route.odb

@@ -40,3 +40,6 @@ set grt_antenna_margin 20
 
 # clock tree: buffers on long clock wires after the tree is built
 set cts_repair_clock_nets 1
+
+# detailed route: one round of antenna repair on the routed wires, and a second route where diodes went in
+set drt_antenna_repair 1
