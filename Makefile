@@ -116,9 +116,13 @@ eco_env = $(call env,$(1)) FLOW_CORNERS="slow typ fast" FLOW_ECO_SDC=constraints
 # goes to sign-off as routed, its ECO passes left for closure.
 ECO_PASSES_bdf_group := shift func
 ECO_PASSES_bdf_top :=
+ECO_ONE_ROUTE_bdf_top := 1
+# With ECO_ONE_ROUTE the shift pass places its cells and leaves the detailed route to the functional pass, so
+# that the level is routed once; the router's pass cap applies to the ECO as well.
+eco_route = $(if $(ECO_ONE_ROUTE_$(1)),$(2)) $(if $(DRT_END_ITER_$(1)),FLOW_DRT_END_ITER=$(DRT_END_ITER_$(1)))
 eco_passes = $(if $(filter shift,$(ECO_PASSES_$(1))),\
-  $(call eco_env,$(1),shift,5_route,5_3_eco_shift) $(OPENROAD) flow/eco.tcl && \
-    $(call eco_env,$(1),func,5_3_eco_shift,5_3_eco) $(OPENROAD) flow/eco.tcl,\
+  $(call eco_env,$(1),shift,5_route,5_3_eco_shift) $(call eco_route,$(1),FLOW_ECO_ROUTE=0) $(OPENROAD) flow/eco.tcl && \
+    $(call eco_env,$(1),func,5_3_eco_shift,5_3_eco) $(call eco_route,$(1),FLOW_ECO_ROUTE_PENDING=1) $(OPENROAD) flow/eco.tcl,\
   $(if $(filter func,$(ECO_PASSES_$(1))),\
     $(call eco_env,$(1),func,5_route,5_3_eco) $(OPENROAD) flow/eco.tcl,\
     cp build/$(1)/5_route.odb build/$(1)/5_3_eco.odb))

@@ -62,6 +62,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 if {[string match *.func.sdc $::env(FLOW_ECO_SDC)]} {
+  # a level may ask for slew and capacitance repair on the routed wires first (the top's crossbar wires)
+  if {[info exists eco_repair_design] && $eco_repair_design} {
+    repair_design
+  }
   repair_timing -setup -skip_last_gasp
 }
 # sign-off reads hold about 0.02 ns worse than this extraction, so the margin is twice the flow's
@@ -92,10 +96,19 @@ foreach net [$block getNets] {
 # Detailed routing of only the touched nets stopped on non-orthogonal wires (DRT-1010) that the
 # buffering leaves on its nets, so every signal wire goes and the router starts again from the guides.
 set reroute [expr {[llength $added] + [llength $moved] > 0}]
+# FLOW_ECO_ROUTE=0 leaves the detailed route to the next pass, run with FLOW_ECO_ROUTE_PENDING=1, which
+# then routes every wire once.
+set route_here [expr {![info exists ::env(FLOW_ECO_ROUTE)] || $::env(FLOW_ECO_ROUTE)}]
+if {[info exists ::env(FLOW_ECO_ROUTE_PENDING)] && $::env(FLOW_ECO_ROUTE_PENDING)} {
+  set reroute 1
+}
+# A pass that leaves the route to the next one removes only the touched nets' wires, so that the next pass's
+# extraction still sees the rest.
 if {$reroute} {
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[lsearch {SIGNAL CLOCK} [$net getSigType]] >= 0 && $wire ne "NULL"} {
+    if {[lsearch {SIGNAL CLOCK} [$net getSigType]] >= 0 && $wire ne "NULL" &&
+        ($route_here || [dict exists $touched [$net getName]])} {
       odb::dbWire_destroy $wire
     }
   }
@@ -112,9 +125,18 @@ if {$reroute} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-if {$reroute} {
-  detailed_route -output_drc $out/reports/eco_drt_violations.rpt -verbose 1
+if {$reroute && $route_here} {
+  set drt_options {}
+  if {[info exists ::env(FLOW_DRT_END_ITER)] && $::env(FLOW_DRT_END_ITER) ne ""} {
+    lappend drt_options -droute_end_iter $::env(FLOW_DRT_END_ITER)
+  }
+  detailed_route -output_drc $out/reports/eco_drt_violations.rpt -verbose 1 {*}$drt_options
   check_antennas -report_file $out/reports/eco_antenna.rpt
+}
+if {$reroute && !$route_here} {
+  write_db $::env(FLOW_ECO_OUT)
+  puts "eco: wires of every signal net removed, routed by the next pass"
+  exit
 }
 # With nothing changed the input goes on as it was: this session's extraction dropped the routes' patches
 # (minimum-area fills), which a database written here would lose.

@@ -43,3 +43,6 @@ set cts_repair_clock_nets 1
 
 # detailed route: one round of antenna repair on the routed wires, and a second route where diodes went in
 set drt_antenna_repair 1
+
+# ECO: slew and capacitance repair on the routed wires before setup repair in the functional pass
+set eco_repair_design 1
