@@ -92,7 +92,7 @@ global_connect
 
 estimate_parasitics -global_routing
 source flow/timing_report.tcl
-timing_report $out/reports/grt_timing.rpt
+timing_report $out/reports/grt_timing.rpt "global routes"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
