@@ -27,4 +27,6 @@ set tester_inputs [get_ports {scan_in* sym_valid* sym_i* sym_q* sym_slot* sym_ta
 set_input_delay {*}$tester_side -max 10.0 $tester_inputs
 set_input_delay {*}$tester_side -min 1.0 $tester_inputs
 set_output_delay {*}$tester_side -max 10.0 [all_outputs]
-set_output_delay {*}$tester_side -min -1.0 [all_outputs]
+# scan_out is strobed before the next rising edge (specification, Scan), so an output may change from the
+# edge on: no hold is asked beyond it. The first top run asked for 1.0 ns, which the tester does not need.
+set_output_delay {*}$tester_side -min 0.0 [all_outputs]

@@ -38,12 +38,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [-0.1, 1.0]
 
-# tester budgets in scan shift
+# tester budgets in scan shift: inputs applied 1 to 10 ns after the tester clock's rising edge, outputs
+# strobed before the next rising edge and valid 10 ns before it
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [1.0, 10.0]
-output_ns = [-1.0, 10.0]
+output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "*"
