@@ -1081,12 +1081,17 @@ present margins, a die of about 1,399.2 x 942.1 um. The present die,
 routing; the partition is kept at this outline for the top's first pass, and
 the larger outline is the one to take at the next floorplan.
 
-The top is routed to GDS for the first time and is not signed off. Its
-first pass left setup misses into the SRAM data inputs (-3.079 ns at slow),
-hold misses at every corner, slew and capacitance misses on the crossbar's
-wires, 505 router violations over the middle bank pair, and a clk_core skew
-of 1.18 ns. Its ECO passes were not run. Timing of the top read through the
-partition's abstract views remains an estimate until flat timing passes.
+The top is routed to GDS and is not signed off. Its second pass (run
+records ``route_bdf_top_2`` and ``signoff_bdf_top_3``) routes clean, with no
+cell between bank pairs, SRAM clock pins tapped about 0.8 ns ahead of the
+registers, and the partitions' clk_dem pins balanced against their clk_core
+pins for scan shift. It leaves setup misses on crossbar wires (-2.300 ns at
+slow), hold misses of up to 0.226 ns, slew and capacitance misses, clock
+slews at typical over the limit at the decoder ports' gated clocks, and 19
+nets over the antenna ratio. Its ECO passes have not run. Timing of the top
+read through the partition's abstract views remains an estimate until flat
+timing passes (flat: setup -1.52 ns, hold -0.17 ns in func, -0.33 ns in
+shift).
 
 The following points are open:
 

@@ -33,7 +33,7 @@ if {$corner eq "slow"} {
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/6_final_$corner.spef
-# extraction alone does not annotate the timer: without reading the SPEF back the report timed ideal wires
+# extraction alone does not annotate the timer: without reading the SPEF back the report timed the wires without parasitics
 read_spef $out/6_final_$corner.spef
 source flow/timing_report.tcl
 timing_report $out/reports/route_timing_$corner.rpt extraction

@@ -181,6 +181,36 @@ something.
      - not finished
      - 1,091,109
      - signoff_bdf_top_1.rst
+   * - route-2
+     - bdf_top
+     - GDS, router clean, no ECO
+     - -1.522 in the flow's report (extracted); -2.300 at sign-off (clk_core, slow)
+     - -86.9 (flow); -293.7 at sign-off
+     - -0.226 ns slow, -0.120 ns fast (sign-off)
+     - 0
+     - 0 (router); drc not run
+     - 1,097,906
+     - route_bdf_top_2.rst
+   * - signoff-2
+     - bdf_top
+     - whole sign-off of route-1, drc not finished
+     - -3.079 (clk_core, slow)
+     - -1,168
+     - -0.430 ns
+     - 0
+     - not finished after 4 h
+     - 1,091,109
+     - signoff_bdf_top_2.rst
+   * - signoff-3
+     - bdf_top
+     - sign-off of route-2, drc left out
+     - -2.300 (clk_core, slow)
+     - -293.7
+     - -0.226 ns
+     - 0
+     - not run
+     - 1,097,906
+     - signoff_bdf_top_3.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

@@ -55,16 +55,16 @@ Results
        25, TopMetal1 10
    * - antenna (flow check after routing)
      - 196 nets, 223 pins
-   * - setup, slow, extracted (flow's final report)
+   * - setup, slow (flow's final report; it timed without wire parasitics, since it
+       did not read its SPEF back: see ``route_bdf_top_2.rst``)
      - clk_core worst 0.000 ns (a lockup latch's half-cycle path), clk_dem
        +3.088 ns, hclk +2.838 ns; the first whole sign-off run reads clk_core
        -3.079 ns over 1,432 endpoints on the same database
-       (``signoff_bdf_top_1.rst``), and why the flow's report misses those
-       paths is not found yet
-   * - hold, slow, extracted
+       (``signoff_bdf_top_1.rst``)
+   * - hold, slow (same report, no wire parasitics)
      - clk_core -0.354 ns (154 endpoints), hclk -0.546 ns (35 endpoints),
        clk_dem +3.056 ns
-   * - hold, fast, extracted
+   * - hold, fast (same report, no wire parasitics)
      - clk_core -0.243 ns (946 endpoints), hclk -0.237 ns (36 endpoints),
        clk_dem +4.145 ns
 
@@ -75,4 +75,4 @@ top's open items going into closure. The violations sit where the crossbar
 crosses the column on Metal5 and TopMetal1 at the middle pair, the same
 place that overflowed at global route before the channels were widened.
 
-.. image:: bdf_top_route.png
+.. image:: bdf_top_route_1.png

@@ -1,7 +1,7 @@
 include = "signoff/bdf_top.limits.toml"
 design = "signoff/designs/bdf_top.json"
 related_clocks = [["clk_core", "hclk"]]
-# the top's drc and extraction run over an hour on this die
+# the top's drc runs over four hours on this die (its first whole run)
 patience = 4
 
 [files]
