@@ -73,8 +73,8 @@ Open (each is listed in `signoff/pending` with its figure):
 - Antenna: 19 nets over the ratio after one round of repair on the routed
   wires.
 - drc of the top: the first pass's whole run (`runs/signoff_bdf_top_2.rst`)
-  was still in drc after four hours when this was written; the second pass's run left drc out (over four hours on this
-  die). LVS and levels of the second pass pass.
+  was still in drc after four hours when this was written; the second
+  pass's run left drc out. LVS and levels of the second pass pass.
 - Flat timing across the hierarchy: functional setup -1.52 ns and hold
   -0.17 ns; in scan shift, hold -0.33 ns into the first stages of the
   partitions' clk_dem-to-clk_core synchronizers, down from -1.91 ns now that
@@ -108,7 +108,10 @@ both levels and the floorplan and scan check, and ends with a line
 
 Other targets: `make place-bdf_group`, `make place-bdf_top`, `make scan-sim`,
 `make fourstate`, and `make signoff`, which rebuilds every level from a clean
-checkout and runs sign-off and the project's own scripts (hours; outside CI).
+checkout and runs sign-off and the project's own scripts (outside CI). At
+eight threads the partition takes about 35 minutes to GDS and the top about
+2.5 hours (detailed route 80 minutes); a whole sign-off run of the top spends
+over four hours in drc, which runs each part of the kit's deck on one core.
 The project's own measurements of a built design are
 `make -f scripts/measure.mk measure-bdf_group measure-bdf_top measure-flat`
 (utilization, aspect, channels, insertion delay, skew, hold cells by cause,
