@@ -76,6 +76,42 @@ Results
    * - clk_core at the top's registers (project's script)
      - insertion 4.373 ns, skew 0.696 ns (first pass 5.215 and 1.182 ns)
 
+The project's own scripts on this pass (flat-2)
+-----------------------------------------------
+
+``make -f scripts/measure.mk measure-bdf_top`` and ``measure-flat
+SPEF_CORNER_typ=slow``, on this pass's final database and netlist with the
+partition's of its fourth run, and ``make scan-sim`` on both final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clk_core at the top's registers
+     - insertion 4.373 ns, skew 0.696 ns (target 0.6: miss)
+   * - across the hierarchy
+     - insertion clk_core 4.373, clk_dem 3.756, hclk 3.890 ns (target 5.1);
+       skew clk_core 0.696, clk_dem 0.430, hclk 0.082 ns (target 0.8)
+   * - hold-fixing cells by cause
+     - crossing 26, macro pin 345, scan chain 3,581, other 1,979 cells;
+       43,045 um2, 3.92% of the standard-cell area
+   * - flat, functional
+     - setup -1.522 ns at slow (TNS -86.3 ns); hold -0.174 ns slow,
+       -0.150 ns typical, -0.145 ns fast
+   * - flat, scan shift
+     - hold -0.326 ns slow, -0.315 ns typical, -0.280 ns fast, at
+       ``u_group3/u_pingpong1/u_count_sync.stage1`` and the like: D inputs of
+       the partitions' clk_dem-to-clk_core synchronizers, which scan shift
+       times on one clock (first pass: -1.913 ns); setup met
+   * - channels between partitions
+     - 19.74 to 20.16 um
+   * - scan shift simulation
+     - 16 of 16 chains pass, 21,750 flip-flops
+
+The typical corner of the flat run is timed on the slow extraction (the flow
+writes no typical SPEF), an estimate.
+
 No ECO pass ran on the top. Its setup misses are crossbar wires driven by
 small buffers, which the functional ECO pass's slew, capacitance and setup
 repair on the extracted wires addresses; that pass, with one detailed route
