@@ -193,12 +193,12 @@ something.
      - route_bdf_top_2.rst
    * - signoff-2
      - bdf_top
-     - whole sign-off of route-1, drc not finished
+     - whole sign-off of route-1, stopped in drc
      - -3.079 (clk_core, slow)
      - -1,168
      - -0.430 ns
      - 0
-     - not finished after 4 h
+     - not finished after 5 h (stopped)
      - 1,091,109
      - signoff_bdf_top_2.rst
    * - signoff-3

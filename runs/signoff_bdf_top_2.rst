@@ -41,8 +41,10 @@ The tool's lines::
     PASS  mutants      2 of 2 items passed, 2244 s
     OPEN  lvs          11 of 12 items passed, 3328 s
 
-At 11:00 UTC the run had been in drc for over four hours (started at 06:46,
-after lvs): all parts of the deck but one had written their reports, and
-that one was still running. levels had not run yet, and the run had written no verdict. drc
-and levels of this pass therefore stay unknown; lvs found the 3 shorts of
-the first run again.
+drc started at 06:46 UTC, beside lvs. All parts of the kit's deck but one
+had written their reports by 10:47; the last part was still running five
+hours in, when the run was stopped by hand at 11:46 so that the session
+could land between runs. levels had not run and the run wrote no verdict.
+drc and levels of this pass therefore stay unknown; lvs found the 3 shorts of
+the first run again. The second routed pass has since replaced this
+database.

@@ -73,8 +73,8 @@ Open (each is listed in `signoff/pending` with its figure):
 - Antenna: 19 nets over the ratio after one round of repair on the routed
   wires.
 - drc of the top: the first pass's whole run (`runs/signoff_bdf_top_2.rst`)
-  was still in drc after four hours when this was written; the second
-  pass's run left drc out. LVS and levels of the second pass pass.
+  was stopped after five hours in drc, one part of the kit's deck still
+  running; the second pass's run left drc out. LVS and levels of the second pass pass.
 - Flat timing across the hierarchy: functional setup -1.52 ns and hold
   -0.17 ns; in scan shift, hold -0.33 ns into the first stages of the
   partitions' clk_dem-to-clk_core synchronizers, down from -1.91 ns now that
