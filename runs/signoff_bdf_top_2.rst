@@ -43,8 +43,7 @@ The tool's lines::
 
 drc started at 06:46 UTC, beside lvs. All parts of the kit's deck but one
 had written their reports by 10:47; the last part was still running five
-hours in, when the run was stopped by hand at 11:46 so that the session
-could land between runs. levels had not run and the run wrote no verdict.
+hours in, when the run was stopped at 11:46, its database having been
+replaced by the second routed pass. levels had not run and the run wrote no verdict.
 drc and levels of this pass therefore stay unknown; lvs found the 3 shorts of
-the first run again. The second routed pass has since replaced this
-database.
+the first run again.

@@ -4,10 +4,11 @@ Third sign-off run of the top: the second routed pass
 ``signoff run signoff/bdf_top.toml -j 8 --record`` on the top's second routed
 pass (``route_bdf_top_2.rst``, flow of commit b7124dd, shift budget of commit
 b4d71cd), with the partition's views and sign-off run of its fourth run. The
-run was stopped by hand 26 minutes in, when its drc had started beside the
+run was stopped 26 minutes in, when its drc had started beside the
 second run's drc (``signoff_bdf_top_2.rst``): the two drc runs and two
 sign-off processes held 40 of the machine's 47 GB, and this drc could not have
-finished within the session (the second run's took over four hours). The
+finished in the time left (the second run's drc had then been running for
+three and a half hours, and was still running five hours in). The
 checks that had not finished then (lvs and levels; drc left out) ran again
 with ``--only rtl,mutants,lvs,levels``. drc was not run on this database.
 
