@@ -30,3 +30,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_sym_kept_pct"
 min = 100
+
+# outline at 56% utilization and about 1.5:1, from the routed standard-cell and macro area of the partition at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 1270000
+max = 1320000
