@@ -208,3 +208,120 @@ exist yet.
      - Bench run ``reset_ahb``: a BTP read forwarded just before the reset
        while look-ups keep the BTP busy, then a new access that must get its
        own answer.
+
+Registered data valid at the decoder ports
+------------------------------------------
+
+The fourth whole sign-off run of the top (run record "Fourth whole sign-off
+run of the top") missed setup by 2.300 ns at slow_1p08V_125C over 531
+endpoints. The worst path started at ``u_crossbar/dout_owner``, the read tags
+beside the DOUT registers of a bank up to 2 mm from the ports. It ran through
+the OR over the eight banks that forms ``read_data_valid``, then through
+``bypass`` and ``push`` into the row clock gates of a port, and ended at
+``g_port[2].u_port/g_row[1].u_row_gate``.
+
+With the change, the crossbar also drives ``read_data_valid_early``, the same OR
+taken over the read tags ``read_owner`` one cycle earlier. Each decoder port
+registers it as ``data_valid``, which drives ``bypass`` and ``push`` in place
+of ``read_data_valid``. The long wire then ends on a plain flip-flop, and the
+enable logic and its fan-out to 15 row gates start at a register in the port.
+The wire itself is still timed in one cycle from the same place.
+``read_data_valid`` stays connected for the assertion ``data_valid_local``,
+which compares it with ``data_valid``, and ``data_in_step`` now compares
+``data_valid`` with the port's ``flight2``. Nothing else reads
+``read_data_valid``, so synthesis, which ignores assertions, removes it.
+
+``dout_owner`` and ``data_valid`` are both clocked by ``clk_core`` without a
+gate, reset to zero by the synchronized ``rst_core_n``, and loaded from
+``read_owner`` at every edge. ``data_valid`` therefore equals
+``read_data_valid`` in every cycle after reset, and every enable behind it is
+unchanged cycle for cycle, so the dispatch timing of Specification, Bank
+arbitration, still holds. ``rst_dem_n`` and ``hresetn`` reach neither
+register. ``test_mode`` changes only the source of the reset that both share,
+and ``scan_en`` has no path into either in the RTL. After a scan load the two
+can differ until the first capture edge, which matters only to test patterns
+generated from the netlist.
+
+The bench is built by Verilator 5.046 without ``--no-assert``, so the
+concurrent assertions are compiled into the model and a failing one ends the
+run. The following was run on commit 7f8e5f5 with the change in the working
+tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/bdf_top.toml --only lock,design,bench``
+     - Lock, design and bench pass, with 17 of 17 bench items. No assertion
+       fails in the 12 runs, ``dispatch_within_7`` included.
+       ``sym_kept_pct`` and ``dec_stream_pct`` are 100.
+   * - ``signoff run signoff/bdf_top.toml --only mutants,coverage``
+     - Both pass. The bench catches 27 of 30 mutants over all modules and 18
+       of 20 in control logic, and no mutant was drawn in the changed lines.
+   * - Four-state simulation (``scripts/fourstate_sim.sh``)
+     - FOURSTATE PASS.
+   * - Property check (SymbiYosys, abc pdr) of the crossbar and the four
+       ports, started in reset, with every input free afterwards, the reset
+       and ``scan_en`` included
+     - ``data_valid_local`` and ``data_in_step`` are proved on all four
+       ports. On a copy with ``data_valid`` registered from ``read_grant``
+       the check finds a counterexample.
+   * - Bench on two broken copies of the RTL, one with ``data_valid``
+       registered from ``read_grant`` and one with the ports'
+       ``read_data_valid_early`` bits exchanged in pairs
+     - With ``data_valid`` from ``read_grant``, ``data_valid_local`` fails
+       on every port in the ``regrant`` run. With the exchange it fails on
+       every port in ``regrant`` and on ports 0 and 1 in ``workload``.
+       ``data_in_step`` fails with it each time, and the exchange also fails
+       ``dispatch_within_7`` once in ``workload``.
+
+The property check and the broken copies were run from a scratch copy and
+are not kept in the repository. Synthesis, layout, gate-level simulation,
+equivalence and sign-off timing were not run on the change, so the setup
+figure after it is not known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DV-1
+     - The read data keep their path. ``read_data`` is still selected by
+       ``dout_owner`` over the eight banks and loaded into the 15 rows and
+       the output register of each port. In the database of the top's first
+       ECO run, the only routed timing kept in the build folder, 423 failing
+       endpoints run from ``dout_owner`` to row D pins (worst -2.483 ns,
+       through a gate driving 652 fF with a 4.2 ns slew) and 103 from the
+       DOUT registers to row D pins, against 58 into row gate enables (worst
+       -1.731 ns). That tree differs from the fourth run's, so these figures
+       show the kind of path, not its slack in the fourth run.
+     - major
+     - Open. It is not a fault of the change. Repeaters on the crossbar read
+       nets in the flow are proposed, since the same nets also miss the
+       capacitance limit.
+     - Next sign-off run of the top (planned).
+   * - DV-2
+     - ``flight2`` already carries the value of ``data_valid`` inside the
+       port, as ``data_in_step`` asserts and the property check proves. The
+       new output adds a path across the bank column that is not needed.
+     - minor
+     - Not taken. ``data_valid`` is the OR over the read tags moved across
+       one register, so it equals ``read_data_valid`` without any invariant
+       of the arbitration. ``flight2`` equals it only because the crossbar
+       grants as the port expects, which the property check shows but the
+       design does not keep on its own.
+     - Property check above, bench runs.
+   * - DV-3
+     - The new signal was first named ``read_valid_early``, beside
+       ``read_valid``, the port's read request, and read as an early
+       request.
+     - minor
+     - Fixed. It is named ``read_data_valid_early``. The bench passes again
+       after the change.
+     - No change of function.

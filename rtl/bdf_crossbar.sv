@@ -9,6 +9,7 @@ module bdf_crossbar (
   input  logic [3:0][11:0] read_addr,
   output logic [3:0]       read_grant,
   output logic [3:0]       read_data_valid,
+  output logic [3:0]       read_data_valid_early,
   output logic [3:0][63:0] read_data,
 
   input  logic [3:0]       write_valid,
@@ -124,6 +125,9 @@ module bdf_crossbar (
                                 bank_write_grant[4][r] | bank_write_grant[5][r] |
                                 bank_write_grant[6][r] | bank_write_grant[7][r];
     assign read_data_valid[r] = |port_owner[r];
+    // read_data_valid one cycle early, registered in each port
+    assign read_data_valid_early[r] = read_owner[0][r] | read_owner[1][r] | read_owner[2][r] | read_owner[3][r] |
+                                      read_owner[4][r] | read_owner[5][r] | read_owner[6][r] | read_owner[7][r];
     assign read_data[r]       = ({64{port_owner[r][0]}} & dout[0]) |
                                 ({64{port_owner[r][1]}} & dout[1]) |
                                 ({64{port_owner[r][2]}} & dout[2]) |

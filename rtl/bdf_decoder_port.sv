@@ -17,6 +17,7 @@ module bdf_decoder_port (
   output logic [1:0]  read_age,
   output logic [11:0] read_addr,
   input  logic        read_grant,
+  input  logic        read_data_valid_early,
   input  logic        read_data_valid,
   input  logic [63:0] read_data,
 
@@ -73,6 +74,7 @@ module bdf_decoder_port (
   logic              out_clk;
   logic [63:0]       out_next;
   logic              last_accepted;
+  logic              data_valid;
 
   // terminal and entry come with the grant and the rest of the burst one cycle
   // later, and all are held until the port is free again
@@ -203,11 +205,21 @@ module bdf_decoder_port (
     end
   end
 
+  // read tags registered beside the rows, so that the long crossbar wire
+  // ends here and not on the row gate enables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= read_data_valid_early;
+    end
+  end
+
   // FIFO rows
   assign out_take  = !dec_valid || dec_ready;
   assign from_rows = out_take && row_count != 4'd0;
-  assign bypass    = out_take && row_count == 4'd0 && read_data_valid;
-  assign push      = read_data_valid && !bypass;
+  assign bypass    = out_take && row_count == 4'd0 && data_valid;
+  assign push      = data_valid && !bypass;
   assign out_load  = from_rows || bypass;
 
   for (genvar i = 0; i < ROWS; i++) begin : g_row
@@ -324,7 +336,9 @@ module bdf_decoder_port (
 
   dispatch_within_7 : assert property (@(posedge clk) disable iff (!rst_n) !first_pending || dispatch_age <= 4'd7);
 
-  data_in_step : assert property (@(posedge clk) disable iff (!rst_n) read_data_valid == flight2);
+  data_in_step : assert property (@(posedge clk) disable iff (!rst_n) data_valid == flight2);
+
+  data_valid_local : assert property (@(posedge clk) disable iff (!rst_n) data_valid == read_data_valid);
 
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && row_count == 4'(ROWS)));
 

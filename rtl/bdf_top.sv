@@ -409,6 +409,7 @@ module bdf_top #(
   logic [3:0][11:0] read_addr;
   logic [3:0]       read_grant;
   logic [3:0]       read_data_valid;
+  logic [3:0]       read_data_valid_early;
   logic [3:0][63:0] read_data;
   logic [3:0]       dispatched;
 
@@ -430,6 +431,7 @@ module bdf_top #(
       .read_age           (read_age[p]),
       .read_addr          (read_addr[p]),
       .read_grant         (read_grant[p]),
+      .read_data_valid_early (read_data_valid_early[p]),
       .read_data_valid    (read_data_valid[p]),
       .read_data          (read_data[p]),
       .free_entry_valid   (free_entry_valid[p]),
@@ -467,6 +469,7 @@ module bdf_top #(
     .read_addr       (read_addr),
     .read_grant      (read_grant),
     .read_data_valid (read_data_valid),
+    .read_data_valid_early (read_data_valid_early),
     .read_data       (read_data),
     .write_valid     (write_valid),
     .write_addr      (write_addr),
