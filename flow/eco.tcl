@@ -107,7 +107,8 @@ foreach spef_name $unconnected {
 set unconnected $unconnected_names
 puts "eco: [llength $unconnected] nets with wires that reach none of their pins lost their wires: [lrange $unconnected 0 9]"
 foreach lib_corner $corners {
-  read_spef -corner $lib_corner $out/eco/routed_checked.spef
+  corner_spef $out/eco/routed_checked.spef $out/eco/routed_$lib_corner.spef $lib_corner
+  read_spef -corner $lib_corner $out/eco/routed_$lib_corner.spef
 }
 
 # Nets without wires (touched by an earlier pass, or new here) have no parasitics: each gets its pins' half
@@ -327,7 +328,8 @@ clear_unrouted_loads
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/eco/eco.spef
 foreach lib_corner $corners {
-  read_spef -corner $lib_corner $out/eco/eco.spef
+  corner_spef $out/eco/eco.spef $out/eco/eco_$lib_corner.spef $lib_corner
+  read_spef -corner $lib_corner $out/eco/eco_$lib_corner.spef
 }
 puts [format "eco: after, %s: hold %.3f ns (%d endpoints), setup %.3f ns" \
   [file tail $::env(FLOW_ECO_SDC)] [worst min] [misses min] [worst max]]

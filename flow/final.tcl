@@ -31,8 +31,15 @@ if {$corner eq "slow"} {
   write_verilog $out/6_final.v
 }
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/6_final_$corner.spef
+# one extraction, written for every corner
+if {$corner eq "slow"} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $out/6_final_nominal.spef
+  foreach spef_corner $corner_names {
+    corner_spef $out/6_final_nominal.spef $out/6_final_$spef_corner.spef $spef_corner
+  }
+  file delete $out/6_final_nominal.spef
+}
 # extraction alone does not annotate the timer: without reading the SPEF back the report timed the wires without parasitics
 read_spef $out/6_final_$corner.spef
 source flow/timing_report.tcl

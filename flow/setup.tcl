@@ -1,3 +1,41 @@
 source $platform_dir/setRC.tcl
+
+# the platform's wire capacitance, scaled for each loaded corner
+set rc_file [open $platform_dir/setRC.tcl]
+set rc_lines [split [read $rc_file] \n]
+close $rc_file
+
+# The platform gives the top metals no resistance or capacitance, so that the top's long wires on TopMetal1
+# were estimated as bare pins: their values at minimum width come from the technology LEF.
+foreach rc_layer {TopMetal1 TopMetal2} {
+  set tech_layer [[ord::get_db_tech] findLayer $rc_layer]
+  set width [ord::dbu_to_microns [$tech_layer getWidth]]
+  set resistance [expr {[$tech_layer getResistance] / $width / 1000.0}]
+  set capacitance [expr {[$tech_layer getCapacitance] * $width + 2.0 * [$tech_layer getEdgeCapacitance]}]
+  lappend rc_lines "set_layer_rc -layer $rc_layer -resistance $resistance -capacitance $capacitance"
+}
+foreach rc_corner $corners {
+  set rc_scope [expr {[llength $corners] > 1 ? [list -corner $rc_corner] : {}}]
+  foreach line $rc_lines {
+    if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )([0-9.eE+-]+)(.*)$} $line -> head capacitance tail]} {
+      eval $head[expr {$capacitance * $rc_capacitance_scale($rc_corner)}]$tail $rc_scope
+    }
+  }
+}
+
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers -]
+
+# a copy of an extraction for one corner, its capacitance scaled in the header as sign-off writes it
+proc corner_spef {nominal scaled corner} {
+  set in [open $nominal]
+  set text [read $in]
+  close $in
+  set unit "*C_UNIT $::rc_capacitance_scale($corner) PF"
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text $unit text]} {
+    error "$nominal: no *C_UNIT 1 PF line to scale"
+  }
+  set out [open $scaled w]
+  puts -nonewline $out $text
+  close $out
+}

@@ -40,5 +40,8 @@ set hold_buffer_percent 10
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set rcx_rules $platform_dir/rcx_patterns.rules
+# Sign-off extracts once on the kit's rules and scales capacitance by corner (maximum RC at slow, minimum at
+# fast), as the headers of its SPEF files show; the flow's estimates and extraction do the same.
+array set rc_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set klayout_tech $platform_dir/sg13g2.lyt
 set stdcell_gds $platform_dir/gds/sg13g2_stdcell.gds
