@@ -1,5 +1,11 @@
 LEVELS := bdf_group bdf_top
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# the partition's own units, so that a change to the top's units leaves the partition's build as it is
+# (synthesis stops on a missing module, so the list cannot silently fall short)
+RTL_UNITS_bdf_group := bdf_group bdf_burst_framer bdf_clock_gate bdf_descrambler bdf_group_registers \
+  bdf_link_transmit bdf_llr_writer bdf_peak_search bdf_pilot_strip bdf_pingpong_control bdf_ram_2p_512x32 \
+  bdf_reset_sync bdf_snr_estimator bdf_symbol_capture bdf_sync bdf_uw_correlator
+rtl_files = $(if $(RTL_UNITS_$(1)),$(sort $(RTL_UNITS_$(1):%=rtl/%.sv)),$(RTL_FILES))
 export FLOW_HOME ?= /opt/orfs/flow
 
 STAGE := flow/stage.sh
@@ -33,9 +39,9 @@ all: final-bdf_group final-bdf_top
 
 synth-%:
 	@$(STAGE) synth-$* build/$*/logs/1_synth.log \
-	  -i "$(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc_delay.script $(KIT) flow/config/$*.tcl" \
+	  -i "$(call rtl_files,$*) flow/synth.tcl flow/scan_flops.v flow/abc_delay.script $(KIT) flow/config/$*.tcl" \
 	  -o build/$*/1_synth.v \
-	  -- env $(call env,$*) FLOW_RTL="$(RTL_FILES)" yosys -c flow/synth.tcl
+	  -- env $(call env,$*) FLOW_RTL="$(call rtl_files,$*)" yosys -c flow/synth.tcl
 	@cat build/$*/reports/synth_stat.rpt
 
 floorplan-bdf_top: views-early
@@ -88,11 +94,13 @@ views-early: place-bdf_group
 GRT_SETUP_bdf_top := 1
 
 # global route, antenna repair and the timing read that decide whether detailed routing starts
+# With scan_en and test_mode free, as at placement and in the tree stage: held by case analysis, the scan
+# enable's nets were left out of slew repair on the routes (3.37 ns at the decoder ports' clock gates).
 grt-%: cts-%
 	@$(STAGE) grt-$* build/$*/logs/5_1_grt.log \
 	  -i "build/$*/4_cts.odb $(call sdc_files,$*) flow/grt.tcl flow/timing_setup.tcl flow/timing_report.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
 	  -o "build/$*/5_1_grt.odb build/$*/reports/grt_timing.rpt" \
-	  -- env $(call env,$*) FLOW_CORNERS="slow fast" FLOW_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$*) \
+	  -- env $(call env,$*) BDF_SCAN_FREE=1 FLOW_CORNERS="slow fast" FLOW_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$*) \
 	    $(if $(GRT_SETUP_$*),FLOW_GRT_SETUP=1) $(OPENROAD) flow/grt.tcl
 	@grep -h "^timing:\|overflow\|^grt:\|violations" build/$*/logs/5_1_grt.log | grep -v "^\[INFO GRT-0" | tail -20
 
@@ -150,7 +158,7 @@ final-bdf_top: views-bdf_group
 final-%: eco-%
 	@$(STAGE) final-$* build/$*/logs/6_final.log \
 	  -i "build/$*/5_3_eco.odb $(call sdc_files,$*) flow/final.tcl flow/timing_setup.tcl flow/timing_report.tcl flow/gds.py flow/image.tcl $(KIT) flow/config/$*.tcl $(views_$*) $(call gds_inputs,$*)" \
-	  -o "build/$*/6_final.odb build/$*/6_final.gds build/$*/reports/route_timing.rpt build/$*/reports/route.png" \
+	  -o "build/$*/6_final.odb build/$*/6_final.gds $(CORNERS:%=build/$*/6_final_%.spef) build/$*/reports/route_timing.rpt build/$*/reports/route.png" \
 	  -- sh -c '$(call env,$*) FLOW_CORNER=slow $(OPENROAD) flow/final.tcl && \
 	    $(call env,$*) FLOW_CORNER=fast $(OPENROAD) flow/final.tcl && \
 	    cat build/$*/reports/route_timing_slow.rpt build/$*/reports/route_timing_fast.rpt > build/$*/reports/route_timing.rpt && \
@@ -164,13 +172,13 @@ final-%: eco-%
 # hand-off views from the routed database: abstract, Liberty a corner a session, netlist, SPEF, GDS and SDC
 views-%: final-%
 	@$(STAGE) views-$* build/$*/logs/views.log \
-	  -i "build/$*/6_final.odb build/$*/6_final_slow.spef build/$*/6_final_fast.spef build/$*/6_final.gds $(call sdc_files,$*) flow/views.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -i "build/$*/6_final.odb $(CORNERS:%=build/$*/6_final_%.spef) build/$*/6_final.gds $(call sdc_files,$*) flow/views.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
 	  -o "$(call view_files,build/$*/views,$*)" \
 	  -- sh -c '$(foreach corner,$(CORNERS),$(call env,$*) FLOW_VIEWS_OUT=build/$*/views FLOW_DB=build/$*/6_final.odb \
-	    FLOW_SPEF=build/$*/6_final_$(if $(filter fast,$(corner)),fast,slow).spef FLOW_CORNER=$(corner) BDF_TIMING_VIEWS=1 \
+	    FLOW_SPEF=build/$*/6_final_$(corner).spef FLOW_CORNER=$(corner) BDF_TIMING_VIEWS=1 \
 	    $(OPENROAD) flow/views.tcl &&) \
 	    cp build/$*/6_final.v build/$*/views/$*.v && cp build/$*/6_final.gds build/$*/views/$*.gds && \
-	    cp build/$*/6_final_slow.spef build/$*/views/$*_slow.spef && cp build/$*/6_final_fast.spef build/$*/views/$*_fast.spef && \
+	    $(foreach corner,$(CORNERS),cp build/$*/6_final_$(corner).spef build/$*/views/$*_$(corner).spef &&) \
 	    cp constraints/$*.func.sdc build/$*/views/$*.sdc && cp constraints/$*.shift.sdc build/$*/views/$*.shift.sdc && \
 	    cp constraints/bdf_common.sdc build/$*/views/'
 
@@ -181,8 +189,7 @@ handoff: views-bdf_group views-bdf_top
 	@ls -l build/handoff/*
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks; not for CI
-# Every step runs and the target fails if one did. The shift simulation runs on the final netlists; the flow
-# writes no typical SPEF, so flat timing takes the slow extraction at the typical corner.
+# Every step runs and the target fails if one did. The shift simulation runs on the final netlists.
 signoff: $(addprefix clean-,$(LEVELS))
 	$(MAKE) --no-print-directory final-bdf_group
 	$(MAKE) --no-print-directory final-bdf_top
@@ -193,8 +200,7 @@ signoff: $(addprefix clean-,$(LEVELS))
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST_bdf_group=build/bdf_group/6_final.v \
 	  SCAN_NETLIST_bdf_top=build/bdf_top/6_final.v || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
-	$(MAKE) --no-print-directory -f scripts/measure.mk measure-bdf_group measure-bdf_top measure-flat measure-bad \
-	  SPEF_CORNER_typ=slow || status=1; \
+	$(MAKE) --no-print-directory -f scripts/measure.mk measure-bdf_group measure-bdf_top measure-flat measure-bad || status=1; \
 	exit $$status
 
 # the checks pass on the placed partition, and catch every fault planted in a broken copy of it
@@ -221,3 +227,5 @@ $(addprefix clean-,$(LEVELS)):
 -include scripts/ci.mk
 -include scripts/scan.mk
 -include scripts/measure.mk
+-include scripts/hold.mk
+-include scripts/views.mk

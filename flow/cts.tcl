@@ -154,6 +154,32 @@ foreach item [expr {[info exists sram_lead_buffers] && $sram_lead_buffers ? $tap
   }
 }
 
+# A level may ask for a buffer of its own beside each SRAM clock pin: the top's taps drove three banks' A_CLK
+# over 500 to 1,000 um of wire, 0.69 ns of slew at typical against the macro's 0.476.
+if {[info exists sram_clock_driver] && $sram_clock_driver ne ""} {
+  foreach item $sram_clocks {
+    set iterm [lindex $item 0]
+    set net [$iterm getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set box [$iterm getBBox]
+    set distance [expr {$driver eq "" ? 1e9 : [ord::dbu_to_microns [expr {abs([lindex [[$driver getInst] getLocation] 0] - [$box xMin]) + abs([lindex [[$driver getInst] getLocation] 1] - [$box yMin])}]]}]
+    if {[llength [$net getITerms]] > 2 || $distance > 60.0} {
+      set inst_name [[$iterm getInst] getName]
+      insert_buffer -load_pins [get_pins $inst_name/[[$iterm getMTerm] getName]] -buffer_cell $sram_clock_driver \
+        -buffer_name sram_clock_[string map {. _ / _ [ _ ] _} $inst_name]_[[$iterm getMTerm] getName]
+      puts [format "cts: %s/%s driven from %.0f um away, %d loads: a buffer beside it" $inst_name \
+        [[$iterm getMTerm] getName] $distance [expr {[llength [$net getITerms]] - 1}]]
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # hclk follows clk_core's insertion, since their paths are timed as one clk_core cycle both ways: a chain of
 # buffers at its root takes up the difference
 proc register_arrivals {root} {
@@ -172,19 +198,29 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# the median, since a falling-edge register's clock pin rises half a period later and would pull a mean
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
 set cts_balance_buffer sg13g2_buf_4
-foreach {follower leader} {hclk clk_core} {
+# a level names its pairs of follower and leader; by default hclk follows clk_core
+if {![info exists cts_follow]} {
+  set cts_follow {hclk clk_core}
+}
+foreach {follower leader} $cts_follow {
   set follower_net [$block findNet $follower]
   set leader_net [$block findNet $leader]
   if {$follower_net eq "NULL" || $leader_net eq "NULL"} {
     continue
   }
-  set target [mean [register_arrivals $leader_net]]
-  set start [mean [register_arrivals $follower_net]]
+  set target [median [register_arrivals $leader_net]]
+  set start [median [register_arrivals $follower_net]]
   set added 0
   set step 0.0
   while {$added < 60} {
-    set now [mean [register_arrivals $follower_net]]
+    set now [median [register_arrivals $follower_net]]
     if {$added == 1} {
       set step [expr {$now - $start}]
     }
@@ -199,7 +235,7 @@ foreach {follower leader} {hclk clk_core} {
     estimate_parasitics -placement
   }
   puts [format "cts: %s registers moved from %.3f to %.3f ns by %d buffers, %s registers at %.3f ns" $follower \
-    $start [mean [register_arrivals $follower_net]] $added $leader $target]
+    $start [median [register_arrivals $follower_net]] $added $leader $target]
 }
 
 # clk_dem reaches no register of the top, only the partitions' pins. In scan shift one clock drives all three

@@ -22,6 +22,10 @@ def setting(name):
     return tcl(f"set {name}")
 
 
+def has_setting(name):
+    return tcl(f"info exists {name}") == "1"
+
+
 tcl("source flow/load.tcl")
 tcl(f"read_verilog {out}/1_synth.v")
 tcl(f"link_design {level}")
@@ -66,7 +70,14 @@ def snap(value, step):
 
 
 # outline
-if level == "bdf_group":
+if level == "bdf_group" and has_setting("floorplan_core"):
+    # a fixed outline, sized from the routed area rather than the synthesized one
+    core_width, core_height = (float(value) for value in setting("floorplan_core").split())
+    core_width = snap(core_width, site_width)
+    core_height = snap(core_height, row_height)
+    die_width = core_width + 2 * margin_x
+    die_height = core_height + 2 * margin_y
+elif level == "bdf_group":
     utilization = float(setting("floorplan_utilization"))
     aspect = float(setting("floorplan_aspect"))
     core_area = (cell_area + macro_area) / utilization
@@ -173,7 +184,11 @@ if level == "bdf_top":
         pairs = [banks[index:index + 2] for index in range(0, len(banks), 2)]
         pair_height = 2 * bank_height + pair_channel
         column_height = len(pairs) * pair_height + (len(pairs) - 1) * pair_gap
-        column_x = (stack_east + core_x1) / 2 - bank_width / 2
+        if has_setting("bank_column_gap"):
+            # a set gap to the stack, so that the room east of the column is left to the decoder ports
+            column_x = stack_east + float(setting("bank_column_gap"))
+        else:
+            column_x = (stack_east + core_x1) / 2 - bank_width / 2
         for index, pair in enumerate(pairs):
             pair_top = stack_mid + column_height / 2 - index * (pair_height + pair_gap)
             place(pair[0], column_x, pair_top - bank_height, "R0")
@@ -188,6 +203,44 @@ if level == "bdf_top":
     for inst in others:
         width, height = size(inst)
         place(inst, (stack_east + core_x1) / 2 - width / 2, core_y0, "MX")
+
+# Decoder port fences east of the bank column, stacked about the column's middle: each port's FIFO rows, output
+# registers and their clock gates stay together beside its pins, rather than spread over the column by the
+# banks' pull. The read requests stay free, since their grant comes back from the banks in the same cycle. The
+# fences hold through global placement only (flow/gpl.tcl), so that later buffers go where they are needed.
+port_fences = []
+if level == "bdf_top" and banks and has_setting("port_fence_density"):
+    port_area = [0.0] * 4
+    port_cells = [[] for _ in range(4)]
+    members = re.compile(setting("port_fence_members"))
+    for inst in cells:
+        found = re.match(r"g_port\\?\[(\d)\\?\]\.u_port[./](.*)$", inst.getName())
+        if found and members.match(found.group(2)):
+            index = int(found.group(1))
+            port_area[index] += um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+            port_cells[index].append(inst)
+    if not all(port_cells):
+        raise RuntimeError(f"decoder ports without cells: {[len(group) for group in port_cells]}")
+    fence_x0 = column_x + bank_width + halo + float(setting("port_fence_gap"))
+    fence_x1 = core_x1 - float(setting("port_fence_edge"))
+    heights = [snap(area / float(setting("port_fence_density")) / (fence_x1 - fence_x0), row_height)
+               for area in port_area]
+    gap = float(setting("port_fence_gap"))
+    stack = sum(heights) + gap * (len(heights) - 1)
+    top = snap(stack_mid + stack / 2, row_height)
+    for index, height in enumerate(heights):
+        box = (fence_x0, top - height, fence_x1, top)
+        port_fences.append(box)
+        region = odb.dbRegion_create(block, f"port{index}_fence")
+        region.setRegionType("EXCLUSIVE")
+        odb.dbBox_create(region, *(to_dbu(value) for value in box))
+        group = odb.dbGroup_create(region, f"port{index}_cells")
+        for inst in port_cells[index]:
+            group.addInst(inst)
+        print(f"fence port{index}: {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f},"
+              f" {len(port_cells[index])} cells, {port_area[index]:.0f} um2,"
+              f" {100 * port_area[index] / ((box[2] - box[0]) * (box[3] - box[1])):.0f}% full")
+        top -= height + gap
 
 for inst in macros:
     x0, y0 = um(inst.getBBox().xMin()), um(inst.getBBox().yMin())
@@ -290,13 +343,18 @@ else:
     spread("west", matching("clk_dem rst_dem_n"), stack_mid - 5.0, stack_mid + 5.0)
     decoder = matching("dec_*")
     ports_count = 4
-    column = (core_y0 + 0.15 * (core_y1 - core_y0), core_y1 - 0.15 * (core_y1 - core_y0))
-    span = (column[1] - column[0]) / ports_count
-    for index in range(ports_count):
-        top = column[1] - index * span
-        spread("east", list(reversed(slice_of(decoder, index, ports_count))), top - span + 10.0, top - 10.0)
+    if port_fences:
+        # each port's pins beside its fence
+        bands = [(y0, y1) for _, y0, _, y1 in port_fences]
+    else:
+        column = (core_y0 + 0.15 * (core_y1 - core_y0), core_y1 - 0.15 * (core_y1 - core_y0))
+        span = (column[1] - column[0]) / ports_count
+        bands = [(column[1] - (index + 1) * span, column[1] - index * span) for index in range(ports_count)]
+    for index, (y0, y1) in enumerate(bands):
+        spread("east", list(reversed(slice_of(decoder, index, ports_count))), y0 + 10.0, y1 - 10.0)
     # between the second and third decoder ports
-    spread("east", matching("clk_core rst_core_n"), sum(column) / 2 - 5.0, sum(column) / 2 + 5.0)
+    middle = (bands[1][0] + bands[2][1]) / 2
+    spread("east", matching("clk_core rst_core_n"), middle - 5.0, middle + 5.0)
     spread("south", matching("scan_out scan_en test_mode"), core_x0 + 40.0, stack_east)
     spread("south", matching("hclk hresetn") + matching("ahb_*"), stack_east + 40.0, core_x1 - 40.0)
 

@@ -7,6 +7,24 @@ read_sdc $::env(FLOW_SDC)
 buffer_ports
 global_connect
 
+# Fences from the floorplan are set aside: the global placer's regions count the whole die's dummy area into each
+# region (GPL-0302, a target density of -0.01), so the fenced cells are placed in two steps below instead.
+set block [ord::get_db_block]
+set fences {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set members {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      lappend members $inst
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  lappend fences [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+  odb::dbRegion_destroy $region
+}
+
 set options [list -density $place_density]
 if {$place_routability_driven} {
   lappend options -routability_driven
@@ -17,7 +35,50 @@ if {$place_timing_driven} {
 global_placement {*}$options
 global_connect
 
+# Each fence's cells are mapped into it, their arrangement kept, and held there while the rest of the level
+# is placed again around them.
+proc spread_bounds {values} {
+  set sorted [lsort -integer $values]
+  set count [llength $sorted]
+  return [list [lindex $sorted [expr {$count / 50}]] [lindex $sorted [expr {$count - 1 - $count / 50}]]]
+}
+foreach fence $fences {
+  lassign $fence name box members
+  lassign $box fence_x0 fence_y0 fence_x1 fence_y1
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [spread_bounds $xs] x0 x1
+  lassign [spread_bounds $ys] y0 y1
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set u [expr {min(1.0, max(0.0, double($x - $x0) / max(1, $x1 - $x0)))}]
+    set v [expr {min(1.0, max(0.0, double($y - $y0) / max(1, $y1 - $y0)))}]
+    set new_x [expr {int($fence_x0 + $u * ($fence_x1 - $fence_x0 - [$master getWidth]))}]
+    set new_y [expr {int($fence_y0 + $v * ($fence_y1 - $fence_y0 - [$master getHeight]))}]
+    $inst setLocation $new_x $new_y
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "gpl: %s, %d cells from %.0f x %.0f um into its fence" $name [llength $members] \
+    [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+}
+if {[llength $fences]} {
+  global_placement {*}$options -incremental
+  foreach fence $fences {
+    foreach inst [lindex $fence 2] {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+}
+
 # ties and other one-pin loads cling to the macro pins inside the halo until they are legalized
 detailed_placement
+
 
 write_db $out/3_gpl.odb

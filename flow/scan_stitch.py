@@ -125,8 +125,21 @@ for group in groups:
     totals = [total + part for total, part in zip(totals, share)]
 
 
+def gate_of(inst):
+    """The clock gate ahead of a flop, or None for a flop on a free clock."""
+    net = inst.findITerm("CLK").getNet()
+    drivers = [term for term in net.getITerms() if term.isOutputSignal()] if net is not None else []
+    if len(drivers) == 1 and re.match(r"sg13g2_s?lgcp_\d+$", drivers[0].getInst().getMaster().getName()):
+        return drivers[0].getInst().getId()
+    return None
+
+
 def serpentine(insts):
-    """Columns from west to east, alternately down and up, about as wide as the cells' spacing."""
+    """Columns from west to east, alternately down and up, about as wide as the cells' spacing.
+
+    The flops behind one clock gate follow each other, at the place of their mean, so that a chain crosses
+    from one gated branch to another once per gate: across branches the clock skew is the hold margin's worst
+    case (two DOUT registers of different banks on the top were its worst hold path)."""
     if not insts:
         return []
     points = {inst.getId(): center(inst) for inst in insts}
@@ -135,12 +148,24 @@ def serpentine(insts):
     area = max((max(xs) - min(xs)) * (max(ys) - min(ys)), 1.0)
     width = max(10.0 * dbu, math.sqrt(3.0 * area / len(insts)))
 
-    def key(inst):
-        x, y = points[inst.getId()]
+    def key(point):
+        x, y = point
         column = int((x - min(xs)) / width)
         return column, -y if column % 2 == 0 else y
 
-    return sorted(insts, key=key)
+    members = {}
+    for inst in insts:
+        members.setdefault(gate_of(inst), []).append(inst)
+    places = {gate: (sum(points[inst.getId()][0] for inst in group) / len(group),
+                     sum(points[inst.getId()][1] for inst in group) / len(group))
+              for gate, group in members.items() if gate is not None}
+
+    def order(inst):
+        gate = gate_of(inst)
+        own = key(points[inst.getId()])
+        return (key(places[gate]) if gate is not None else own), gate is not None, gate or 0, own
+
+    return sorted(insts, key=order)
 
 
 # stripes from north to south, chain 0 northmost

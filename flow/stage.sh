@@ -31,7 +31,8 @@ if [ $current = yes ]; then
   exit 0
 fi
 
-rm -f "$stamp"
+# outputs go first, so that a step which fails to write one cannot pass on an old copy
+rm -f "$stamp" $outputs
 echo "$name: running, log in $log"
 start=$(date +%s)
 "$@" > "$log" 2>&1

@@ -3,7 +3,7 @@ set synth_flatten {bdf_sync bdf_reset_sync bdf_clock_gate bdf_ram_1p_512x64 bdf_
 set synth_blackboxes {bdf_group}
 
 # floorplan
-set floorplan_die {2800 3560}
+set floorplan_die {3100 3560}
 set floorplan_core_margin 4.0
 set group_west_offset 40.0
 set group_channel 20.0
@@ -12,12 +12,22 @@ set macro_halo 20.0
 # Metal5; at 100 um the west mouth of a middle pair overflowed, so the channel is 130 um
 set bank_pair_channel 130.0
 set bank_pair_gap 60.0
+# the column stands 300 um east of the stack, and the room east of it holds the decoder ports' fences, each
+# sized to hold its FIFO and output registers at 45%, with a 15 um channel along the edge for the port buffers
+set bank_column_gap 300.0
+set port_fence_members {(g_row|dec_|out_word|read_row|write_row|row_count|data_valid|u_out_gate|u_word_gate)}
+set port_fence_density 0.45
+set port_fence_gap 10.0
+set port_fence_edge 15.0
 set routing_layers {Metal2 TopMetal1}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # placement
 set place_density 0.55
+# a buffer beside each SRAM input pin driven from over 100 um away
+set macro_pin_driver sg13g2_buf_4
+set macro_pin_reach 100.0
 set place_timing_driven 1
 set place_routability_driven 1
 # at the top's scale single cells are not drawn, so the picture shows their density
@@ -30,6 +40,9 @@ set image_density_map 1
 # middle pair's channel, where the crossbar's read data turns into the channel.
 set grt_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
+# clock tree: a buffer of its own beside each SRAM clock pin that its tap drives from afar or with other loads
+set sram_clock_driver sg13g2_buf_8
+
 # clock tree: buffers ahead of an SRAM clock pin whose tap comes earlier than the registers less the lead
 set sram_lead_buffers 1
 
@@ -38,8 +51,9 @@ set sram_lead_buffers 1
 set grt_repair_margin 20
 set grt_antenna_margin 20
 
-# clock tree: buffers on long clock wires after the tree is built
-set cts_repair_clock_nets 1
+# clock tree: no repeaters on long clock wires after the tree is built, since they unbalanced it (skew 1.847 ns
+# on the ECO's run); with the decoder ports fenced the builder's own buffering has no long leaves to cross
+set cts_repair_clock_nets 0
 
 # detailed route: one round of antenna repair on the routed wires, and a second route where diodes went in
 set drt_antenna_repair 1
