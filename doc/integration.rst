@@ -155,28 +155,97 @@ a chain of ``N`` flip-flops.
 Hand-off views
 --------------
 
-The hand-off views of ``bdf_top``, with its partitions inside, are listed
-below. The build's stages from synthesis to placement exist, and its routing,
-sign-off and hand-off stages are planned, so none of these views exists yet.
+``make views`` writes the hand-off views of both levels from each level's
+routed database into ``build/handoff/bdf_group/`` and
+``build/handoff/bdf_top/``, and then reads them back. ``make
+views-manifest`` records what the last run wrote, and from which database,
+in the run record Hand-off views. MODE is ``func`` or ``shift`` and CORNER is
+``slow``, ``typ`` or ``fast``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - full layout, SRAMs and partitions merged
+     - ``LEVEL.gds``
+     - full layout, SRAMs and, at the top, the partitions merged
    * - LEF
-     - abstract with pins, obstructions up to TopMetal1, and the TopMetal2
-       supply straps
+     - ``LEVEL.lef``
+     - abstract with pins and obstructions, and the antenna areas of each pin
    * - Liberty
-     - timing model at the slow, typical and fast corners
+     - ``LEVEL_MODE_CORNER.lib``
+     - timing model of one mode at one corner
    * - netlist
-     - Verilog netlist after scan stitching and ECO
+     - ``LEVEL.v``
+     - Verilog netlist of the routed database
    * - SPEF
-     - extracted parasitics at each corner
+     - ``LEVEL_CORNER.spef``
+     - extracted parasitics of each corner
    * - SDC
-     - constraints for the func and shift modes
+     - ``LEVEL.MODE.CORNER.sdc``
+     - constraints of one mode, port budgets resolved at one corner
+
+The constraints in ``constraints/`` count the port budgets from the mean
+clock arrival at the level's own registers, through a procedure of the
+sign-off tools. The hand-off SDC is that SDC as the timer received it at
+sign-off, with variables and conditions resolved and every object named.
+Each budget becomes a plain delay on its clock that includes the latency of
+the reference register at that corner: the late latency for a maximum and
+the early one for a minimum, added to an input delay and taken from an
+output delay. The file therefore holds for one corner, and it reads in a
+plain OpenSTA or OpenROAD session. With the level's netlist and the SPEF of
+the same corner, it gives every port the slack that the project's SDC
+gives, to within 0.1 ps. Its crossing exceptions name registers inside the
+block, so with the timing model they match nothing and draw a warning each.
+
+Each Liberty file is written by ``write_timing_model`` in a session with
+one corner loaded, because with several loaded the fast model gets the slow
+clock-to-output delays. No input has a driving cell there, since the
+driving cell of a clock port would count into every arc. In scan shift one
+clock drives several clock ports; for the model it is split into one clock
+for each port, because ``write_timing_model`` relates every check to each
+port of the capturing clock and gave the symbol inputs setup arcs against
+``clk_core`` as well. The model has three limits that a user must allow for:
+
+- It carries no on-chip variation inside the block. With the 5% derates, the
+  read-back below finds the views optimistic by up to 0.19 ns at the
+  partition's inputs and 0.36 ns at the top's inputs, at slow. Flat timing
+  across the hierarchy includes it.
+- It sees an ideal edge at its clock ports. The sign-off driver
+  (``sg13g2_buf_4``) slows the edge at the top's ``clk_core`` port to
+  0.44 ns at slow, which makes the routed tree later and the decoder outputs
+  up to 0.11 ns later than the model says.
+- Each clock-to-output arc has one value, which serves both setup and hold
+  at the next level.
+
+The LEF gives each signal pin the sum of the gate areas of the cell inputs
+on its net inside the level (``ANTENNAGATEAREA``), taken from the cells' LEF
+and, at the top, from the partition's hand-off LEF, and the diffusion area
+of the drivers and antenna diodes on that net (``ANTENNADIFFAREA``). A check
+at the next level can then judge the nets into the block. The wires inside
+the block are not given as partial metal areas. ``ahb_htrans[0]`` reaches no
+cell inside the top and has neither area.
+
+The read-back times each set of views in a session of its own, for each
+level, mode and corner. The block's LEF and Liberty stand as one instance
+in a wrapper netlist with every pin on a port of the same name, under the
+hand-off SDC, and every port's worst setup and hold slack is compared with
+the same port's slack in the routed database with its SPEF under the same
+SDC. Both sides are timed without derates, since the model carries none
+inside the block, and the difference with derates is printed beside. A
+difference above 0.15 ns at any port fails. The model's ideal edge and a
+driver into the pin's lumped capacitance account for up to 0.11 ns at slow,
+while views of a neighbouring corner differ by 0.45 ns or more (the
+partition's ``bst_valid`` takes 2.19, 1.37 and 0.91 ns from ``clk_core`` at
+slow, typical and fast). Ports under a clock, a case analysis or an
+exception (the resets, ``scan_en`` and ``test_mode``) are not compared,
+because a timing model carries no exception, nor are unconnected ports. The
+read-back also fails where the hand-off SDC moves any port's slack on the
+routed database by more than 1 ps from that of the project's SDC. ``make
+views-bad`` reads back the partition with a Liberty whose delays are all
+0.3 ns slower, and passes only if that read-back fails.
 
 Open items
 ----------

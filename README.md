@@ -152,6 +152,11 @@ flat timing in both modes at every corner) and `measure-bad`, which shows
 each of them failing on a broken input. The flow writes no typical-corner
 SPEF, so the flat run's typical corner is timed on the slow extraction with
 `SPEF_CORNER_typ=slow`, an estimate.
+`make views` writes the hand-off views of both levels from their routed
+databases into `build/handoff/` and reads each set back against its
+database (Integration, Hand-off views); `make views-bad` shows the read-back
+failing on a skewed Liberty, and `make views-manifest` records the last run
+in the run record Hand-off views.
 
 Tools: OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout,
 the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with NumPy, and the machine's
