@@ -111,7 +111,7 @@ exist yet.
        pin.
      - Sign-off timing at the slow and fast corners (first whole run of the
        partition: every functional hold item passed), and the hold report by
-       cause (``scripts/measure_hold_cells.tcl``).
+       cause (``make hold-report``, run record ``hold_cells``).
    * - DR-10
      - The 2P macro spreads DOUT and DIN over its whole 685 um face, so the
        ``clk_core`` registers cannot sit only at the east end of the band.

@@ -984,11 +984,13 @@ of its paths has.
    * - Cause
      - Paths
    * - crossing
-     - between ``hclk`` and ``clk_core``, the only crossing with a hold check
+     - between ``hclk`` and ``clk_core``, and between ``clk_dem`` and
+       ``clk_core`` where only scan shift, on one clock, checks hold
    * - macro pin
-     - into an SRAM input
+     - into an SRAM input or out of an SRAM output
    * - scan chain
-     - timed only in shift, into a scan input or to ``scan_out``
+     - along a chain, into a scan data input or to ``scan_out``, or through a
+       lockup latch
    * - other
      - every other path
 
@@ -996,6 +998,52 @@ Each hold cell added for the fast corner costs setup on the same path at the
 slow corner, and at 56% utilization hold cells compete for room with the
 crossbar. The early macro clock serves most of the hold on macro inputs, and
 the lockup latches most of the hold between domains on the chains.
+
+Counting hold cells
+~~~~~~~~~~~~~~~~~~~
+
+The flow's hold repair names each cell that it inserts ``hold`` followed by a
+number (``hold6774``), and a cell inserted inside a module has the module's
+path ahead of that name (``u_registers/hold8728``). A hold-fixing cell is
+therefore an instance whose name after the last ``/`` matches ``hold*``. The
+repair inserts ``sg13g2_buf_1`` cells, and in the partition later setup
+repair has resized a few of them to ``sg13g2_buf_4``. The standard-cell area
+is that of every core cell except fill and decap cells. It includes the hold
+cells and leaves out the SRAMs. The partitions are blocks in the top's
+database, so the top's count covers its own cells only.
+
+The causes are found on each level's final database at the fast corner, with
+propagated clocks and no parasitics, because only the paths matter and not
+their slack. The first session reads the functional constraints with
+``scan_en`` and ``test_mode`` left free, as the flow's repairs do, so the
+chains are timed beside the functional paths. For every hold cell it takes
+the worst hold path to each endpoint reached through the cell's output, and
+gives each path the first of these causes that fits:
+
+#. crossing, if the path starts and ends on different clocks
+#. macro pin, if it starts or ends on an SRAM pin
+#. scan chain, if it ends on a scan data input (``SCD``), on a ``scan_out``
+   port or on a partition's ``scan_in`` pin, starts at a ``scan_in`` port, or
+   starts or ends on a lockup latch
+#. other
+
+The cell takes the first cause in this order that one of its paths has.
+
+A cell on no functional hold path is classed in the same way by the worst
+setup path to each endpoint, except that crossing is tried after macro pin
+and scan chain. Such a cell lies between the ``clk_dem`` and ``clk_core``
+trees, on a path that the functional constraints bound with a maximum delay
+and exempt from hold, and that scan shift checks on one clock. A chain's hop
+between the trees therefore counts as scan chain, and a data path between
+the domains as crossing. A cell on no path at all in the first session is
+timed again with the scan-shift constraints, in which no path is a crossing,
+and a cell on no hold path in either mode counts as other.
+
+``make hold-report`` classifies both levels this way and writes the cells
+and area of each cause, each cause's share of the standard-cell area, and the
+total against the 10% limit, with the database and commit that they come
+from. ``make hold-report-release`` copies that report into the run record
+``hold_cells``.
 
 Power grid and IR drop
 ----------------------

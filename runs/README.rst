@@ -5,7 +5,8 @@ Each row is one run of the flow on one level. Setup figures are at
 slow_1p08V_125C with 5% derates and the locked uncertainties, with ideal
 clocks before the clock tree. A dash means that the stage did not produce the
 figure. The records beside this table explain the runs that decided
-something.
+something. The hold-fixing cells by cause of the present databases are in
+hold_cells.rst, which ``make hold-report-release`` copies from the build.
 
 .. list-table::
    :header-rows: 1

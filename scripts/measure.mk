@@ -69,6 +69,7 @@ $(addprefix measure-clock-,$(MEASURE_LEVELS)): measure-clock-%:
 # hold cells by cause against the level's standard-cell area
 $(addprefix measure-hold-,$(MEASURE_LEVELS)): measure-hold-%:
 	@mkdir -p $(MEASURE)/$*
+	@rm -f $(MEASURE)/$*/hold_func.txt $(MEASURE)/$*/hold_cells.txt
 	@$(call measure_step,$(MEASURE)/$*/hold.log,\
 	  env $(call measure_env,$*,$(call measure_db,$*)) MEASURE_HOLD_CELLS='$(HOLD_CELLS)' MEASURE_MODE=func \
 	    MEASURE_CARRY=$(MEASURE)/$*/hold_func.txt $(measure_openroad) scripts/measure_hold_cells.tcl && \

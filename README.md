@@ -151,7 +151,12 @@ The project's own measurements of a built design are
 flat timing in both modes at every corner) and `measure-bad`, which shows
 each of them failing on a broken input. The flow writes no typical-corner
 SPEF, so the flat run's typical corner is timed on the slow extraction with
-`SPEF_CORNER_typ=slow`, an estimate.
+`SPEF_CORNER_typ=slow`, an estimate. `make hold-report` writes the
+hold-fixing cells of both levels by cause to `build/hold/hold_cells.rst`,
+with the databases and the commit that they come from, and
+`make hold-report-release` copies that report to `runs/hold_cells.rst`.
+`make hold-report-bad` shows the report failing on a missing database, a
+missing level and an unparsed table.
 
 Tools: OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout,
 the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with NumPy, and the machine's
