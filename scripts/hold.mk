@@ -24,7 +24,7 @@ hold-report:
 hold-report-release:
 	@test -f $(HOLD_REPORT)/hold_cells.rst || \
 	  { echo "$@: FAIL, no report at $(HOLD_REPORT)/hold_cells.rst (make hold-report)"; exit 1; }
-	@if grep -q "uncommitted changes" $(HOLD_REPORT)/hold_cells.rst; then \
+	@if tr '\n' ' ' < $(HOLD_REPORT)/hold_cells.rst | grep -q "uncommitted changes"; then \
 	  echo "$@: FAIL, $(HOLD_REPORT)/hold_cells.rst was made with uncommitted changes"; exit 1; \
 	fi
 	@cp $(HOLD_REPORT)/hold_cells.rst $(HOLD_REPORT_RELEASE)
