@@ -149,14 +149,19 @@ The project's own measurements of a built design are
 `make -f scripts/measure.mk measure-bdf_group measure-bdf_top measure-flat`
 (utilization, aspect, channels, insertion delay, skew, hold cells by cause,
 flat timing in both modes at every corner) and `measure-bad`, which shows
-each of them failing on a broken input. The flow writes no typical-corner
-SPEF, so the flat run's typical corner is timed on the slow extraction with
-`SPEF_CORNER_typ=slow`, an estimate.
+each of them failing on a broken input. The flow writes a SPEF for each
+corner from one extraction, scaled as sign-off scales it, so the
+flat run's typical corner now has its own extraction.
 `make views` writes the hand-off views of both levels from their routed
 databases into `build/handoff/` and reads each set back against its
 database (Integration, Hand-off views); `make views-bad` shows the read-back
 failing on a skewed Liberty, and `make views-manifest` records the last run
-in the run record Hand-off views.
+in the run record Hand-off views. `make hold-report` writes the
+hold-fixing cells of both levels by cause to `build/hold/hold_cells.rst`,
+with the databases and the commit that they come from, and
+`make hold-report-release` copies that report to `runs/hold_cells.rst`.
+`make hold-report-bad` shows the report failing on a missing database, a
+missing level and an unparsed table.
 
 Tools: OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout,
 the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with NumPy, and the machine's
