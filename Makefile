@@ -182,18 +182,15 @@ views-%: final-%
 	    cp constraints/$*.func.sdc build/$*/views/$*.sdc && cp constraints/$*.shift.sdc build/$*/views/$*.shift.sdc && \
 	    cp constraints/bdf_common.sdc build/$*/views/'
 
-handoff: views-bdf_group views-bdf_top
-	@for level in $(LEVELS); do \
-	  mkdir -p build/handoff/$$level && cp build/$$level/views/* build/handoff/$$level/ || exit 1; \
-	done
-	@ls -l build/handoff/*
+# the hand-off views of both levels, read back (scripts/views.mk)
+handoff: views
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks; not for CI
 # Every step runs and the target fails if one did. The shift simulation runs on the final netlists.
 signoff: $(addprefix clean-,$(LEVELS))
 	$(MAKE) --no-print-directory final-bdf_group
 	$(MAKE) --no-print-directory final-bdf_top
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/bdf_group.toml -j 8 --out build/signoff/bdf_group || status=1; \
 	signoff run signoff/bdf_top.toml -j 8 --out build/signoff/bdf_top || status=1; \
@@ -201,6 +198,7 @@ signoff: $(addprefix clean-,$(LEVELS))
 	  SCAN_NETLIST_bdf_top=build/bdf_top/6_final.v || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory -f scripts/measure.mk measure-bdf_group measure-bdf_top measure-flat measure-bad || status=1; \
+	$(MAKE) --no-print-directory hold-report hold-report-bad views-bad || status=1; \
 	exit $$status
 
 # the checks pass on the placed partition, and catch every fault planted in a broken copy of it

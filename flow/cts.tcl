@@ -73,6 +73,128 @@ proc clock_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
+# the latency inside a hardened block from its slow view
+proc block_clock_latency {lib pin_name} {
+  set file [open $lib r]
+  set in_pin 0
+  set in_arc 0
+  set latency ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set in_pin [expr {$name eq $pin_name}]
+      set in_arc 0
+    } elseif {$in_pin && [regexp {timing_type\s*:\s*max_clock_tree_path} $line]} {
+      set in_arc 1
+    } elseif {$in_pin && $in_arc && [regexp {values\("([0-9.eE+-]+)"\)} $line -> value]} {
+      set latency [expr {$latency eq "" ? $value : max($latency, $value)}]
+    }
+  }
+  close $file
+  if {$latency eq ""} {
+    error "cts: no max_clock_tree_path for $pin_name in $lib"
+  }
+  return $latency
+}
+
+# A level may ask for the tree to be balanced after it is built: the builder balances gated branches against free
+# ones coarsely, and the top's registers came out 4.1 to 5.5 ns at the placement estimate. Each subtree whose
+# latest sink is earlier than the target gets buffers at its root, from the clock port down, so that the fewest
+# buffers bring every sink within reach of the target. A partition's clock pin counts with the latency inside.
+if {[info exists cts_balance_percentile] && $cts_balance_percentile ne ""} {
+  set balance_step 0.09
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $synth_blackboxes [[$inst getMaster] getName]] >= 0} {
+      set lib $::env(FLOW_VIEWS)/[[$inst getMaster] getName]_slow.lib
+      dict set inside [[$inst getMaster] getName] [block_clock_latency $lib clk_core]
+      break
+    }
+  }
+  proc sink_arrival {iterm inside} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_register_clock $iterm]} {
+      return [clock_arrival $iterm]
+    }
+    if {[dict exists $inside $master] && [[$iterm getMTerm] getName] eq "clk_core"} {
+      return [expr {[clock_arrival $iterm] + [dict get $inside $master]}]
+    }
+    return ""
+  }
+  set root [$block findNet clk_core]
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set nets [tree_nets $root 1]
+    set latest {}
+    set arrivals {}
+    foreach net $nets {
+      set worst -1e9
+      foreach iterm [$net getITerms] {
+        set arrival [sink_arrival $iterm $inside]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+          set worst [expr {max($worst, $arrival)}]
+        }
+      }
+      dict set latest $net $worst
+    }
+    # children before parents: each net's latest sink below it
+    set parent {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          set child [$output getNet]
+          if {[$output isOutputSignal] && $child ne "NULL" && [dict exists $latest $child] && ![dict exists $parent $child]} {
+            dict set parent $child $net
+          }
+        }
+      }
+    }
+    foreach net [lreverse $nets] {
+      if {[dict exists $parent $net]} {
+        set up [dict get $parent $net]
+        dict set latest $up [expr {max([dict get $latest $up], [dict get $latest $net])}]
+      }
+    }
+    set sorted [lsort -real $arrivals]
+    set target [lindex $sorted [expr {int([llength $sorted] * $cts_balance_percentile / 100.0)}]]
+    puts [format "cts: balance round %d, %d sinks from %.3f to %.3f ns, target %.3f ns" $round [llength $sorted] \
+      [lindex $sorted 0] [lindex $sorted end] $target]
+    set added {}
+    set count 0
+    foreach net $nets {
+      set before [expr {[dict exists $parent $net] ? [dict get $added [dict get $parent $net]] : 0.0}]
+      # a net with no register or partition below it (lockup latches only) is left as it is
+      if {[dict get $latest $net] < 0.0} {
+        dict set added $net $before
+        continue
+      }
+      set buffers [expr {min(20, int(($target - [dict get $latest $net] - $before) / $balance_step))}]
+      dict set added $net [expr {$before + max(0, $buffers) * $balance_step}]
+      if {$buffers <= 0 || $net eq $root} {
+        continue
+      }
+      set name [$net getName]
+      set sta_net [get_nets -quiet $name]
+      if {[llength $sta_net] != 1} {
+        error "cts: clock net $name not found by the timer"
+      }
+      for {set index 0} {$index < $buffers} {incr index} {
+        insert_buffer -net $sta_net -buffer_cell $cts_balance_cell -buffer_name clock_balance_${round}_$count
+        incr count
+      }
+    }
+    puts "cts: balance round $round, $count buffers"
+    if {!$count} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # each SRAM takes the tap whose arrival is nearest the registers' mean less the lead, within reach
 set taps {}
 foreach item $sram_clocks {
@@ -239,30 +361,10 @@ foreach {follower leader} $cts_follow {
 }
 
 # clk_dem reaches no register of the top, only the partitions' pins. In scan shift one clock drives all three
-# ports, so the partitions' clk_dem registers have to meet their clk_core registers: the clk_dem pins are
-# brought to the clk_core pins' arrival plus the difference of the two clocks' latency inside the partition,
-# which its slow view gives as max_clock_tree_path.
-proc block_clock_latency {lib pin_name} {
-  set file [open $lib r]
-  set in_pin 0
-  set in_arc 0
-  set latency ""
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
-      set in_pin [expr {$name eq $pin_name}]
-      set in_arc 0
-    } elseif {$in_pin && [regexp {timing_type\s*:\s*max_clock_tree_path} $line]} {
-      set in_arc 1
-    } elseif {$in_pin && $in_arc && [regexp {values\("([0-9.eE+-]+)"\)} $line -> value]} {
-      set latency [expr {$latency eq "" ? $value : max($latency, $value)}]
-    }
-  }
-  close $file
-  if {$latency eq ""} {
-    error "cts: no max_clock_tree_path for $pin_name in $lib"
-  }
-  return $latency
-}
+# ports, so the partitions' clk_dem registers have to meet their clk_core registers. The partition builds both
+# trees to one insertion (its registers at 2.05 and 2.03 ns routed), so the clk_dem pins are brought to the
+# clk_core pins' arrival as equals. The slow view's max_clock_tree_path differs (2.016 and 1.818 ns), since it
+# is the longest path to any sink rather than the registers' arrival, and is only printed.
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -281,7 +383,7 @@ if {[llength $partitions] && [$block findNet clk_dem] ne "NULL"} {
     }
     return [mean $arrivals]
   }
-  set target [expr {[partition_pin_mean $partitions clk_core] + $core_latency - $dem_latency}]
+  set target [partition_pin_mean $partitions clk_core]
   set start [partition_pin_mean $partitions clk_dem]
   set added 0
   set step 0.0

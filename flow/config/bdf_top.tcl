@@ -40,6 +40,14 @@ set image_density_map 1
 # middle pair's channel, where the crossbar's read data turns into the channel.
 set grt_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
+# clock tree: buffers 250 um apart on the trunks, since at the kit's 100 um the top's register tree was 16 levels
+# deep over 2.5 mm of average sink wire, with 4.7 to 6.4 ns of insertion at the placement estimate
+set cts_buffer_distance 250
+
+# clock tree: subtrees balanced to the 95th percentile of the registers' arrivals after the tree is built
+set cts_balance_percentile 95
+set cts_balance_cell sg13g2_buf_8
+
 # clock tree: a buffer of its own beside each SRAM clock pin that its tap drives from afar or with other loads
 set sram_clock_driver sg13g2_buf_8
 
