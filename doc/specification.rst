@@ -626,14 +626,22 @@ all. In the RTL ``scan_out`` is tied low. The chains are stitched in the
 layout database after placement.
 
 Inside each chain the flip-flops are ordered by clock domain and stitched by
-location within each domain. A partition chain runs from ``clk_dem`` to
-``clk_core``. A top chain continues on the top's ``clk_core`` flip-flops and
-ends on its ``hclk`` flip-flops. A lockup latch (``sg13g2_dllrq_1``,
-``RESET_B`` tied high, transparent while the clock of the flip-flop ahead of it
-is low) follows each change of domain and each exit from a partition. In shift
-one tester clock drives all three clock ports, so a chain that crosses a domain
-sees the whole difference between two trees, and the latch holds the data for
-half a tester period.
+location within each domain. The flip-flops behind one clock gate follow each
+other, and the group takes its place in the order at the mean position of its
+flip-flops, so that a chain passes from one gated branch of a tree to another
+once per gate. A link between two branches sees the skew between them, which
+is the worst case for its hold margin (the top's worst hold path ran between
+the DOUT registers of two banks). In the partition this rule brings the links
+whose two flip-flops hang on different clock nets down from 869 to 151 of
+3,332.
+
+A partition chain runs from ``clk_dem`` to ``clk_core``. A top chain continues
+on the top's ``clk_core`` flip-flops and ends on its ``hclk`` flip-flops. A
+lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high, transparent while the
+clock of the flip-flop ahead of it is low) follows each change of domain and
+each exit from a partition. In shift one tester clock drives all three clock
+ports, so a chain that crosses a domain sees the whole difference between two
+trees, and the latch holds the data for half a tester period.
 
 The falling-edge symbol capture flip-flops are stitched at the head of their
 chain, ahead of every rising-edge flip-flop. Placed between two rising-edge
@@ -641,9 +649,9 @@ flip-flops, each would copy its predecessor on the same shift and cost the
 chain one bit. No chain ends on the first stage of a synchronizer, so that
 stage never drives a port.
 
-The chains have been stitched on copies of the placed databases, the
-partition's from run 5 of the placement flow (commit 3604894) and the top's
-from an earlier netlist.
+The lengths below are those of the partition's sixth build (flow of commit
+b221ea2) and of the top's netlist at the RTL freeze (commit e2b072c), stitched
+at placement on the top's present floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -654,19 +662,19 @@ from an earlier netlist.
      - Lockup latches
    * - ``bdf_group``
      - 4
-     - 835: about 567 on ``clk_dem`` (the first 7 of them falling-edge), then
-       about 268 on ``clk_core``
+     - 835: 7 falling-edge and about 560 rising-edge flip-flops on
+       ``clk_dem``, then about 268 on ``clk_core``
      - 8: 4 at the change of domain, 4 at the exit
    * - ``bdf_top``
      - 16
-     - 1,444 (chain 0) or 1,443: 835 in the partition, then 609 or 608 of
-       the top
+     - 1,360 (chains 0 to 9) or 1,359 (chains 10 to 15): 835 in the
+       partition, then 525 or 524 of the top
      - 32: 16 at the partition exits, 16 from ``clk_core`` to ``hclk``
 
-The earlier top netlist had 9,729 flip-flops of its own, against 8,390 in the
-netlist of run 5. The top chains will shorten to about 1,360 flip-flops when
-the current netlist is stitched. A shift simulation of the stitched top with
-the kit's cell models passes on all 16 chains.
+The top has 8,394 flip-flops of its own, 8,289 on ``clk_core`` and 105 on
+``hclk``. A shift simulation of the final netlists of both levels with the
+kit's cell models passed on all 16 chains for the fourth whole sign-off run
+of the top, whose chains had the same length within one flip-flop.
 
 In shift, ``scan_in`` is applied 1 to 10 ns after the rising edge of the tester
 clock, and ``scan_out`` is strobed before the next rising edge. The
@@ -690,8 +698,9 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition die is 1,339.68 x 903.42 um, with a core of 1,331.04 x 888.30 um.
-The outline follows from the measured cell area (see Sizes and areas). The two
+The partition die is 1,390.56 x 937.44 um, with a core of 1,381.92 x 922.32 um
+(2,879 sites by 244 rows). The outline is fixed in the flow's settings and
+follows from the routed area at RTL freeze (see Sizes and areas). The two
 buffer macros sit at the east side, one against the north edge in R0 and one
 against the south edge in MX. Their pins are all on the bottom edge, so both
 faces point into the logic band between them. The data pins of both ports are
@@ -701,7 +710,10 @@ therefore both line the full faces, and the ``clk_core`` tree spans the band.
 The ``clk_dem`` logic fills the west part and the band. The rest of the
 ``clk_core`` logic sits at the east end of the band, where the link, register
 and test pins are. No region is fenced by clock domain near the macros. Macro
-halos are 20 um.
+halos are 20 um, and no row lies under a macro or its halo.
+
+The west pins are spread over the middle 80% of the core's height, and the east
+pins over the band between the macros' halos. Pins are 0.8 x 0.2 um on Metal3.
 
 .. list-table::
    :header-rows: 1
@@ -723,16 +735,43 @@ whole partition, which carry its supply pins.
 Top
 ~~~
 
-The top die is 2,800 x 3,730.86 um. The four partitions are stacked in R0 along
+The top die is 3,100 x 3,866.94 um. The four partitions are stacked in R0 along
 the west side, 40 um from the west edge, with channels of 20 um. The
 ``clk_dem`` trunk runs north and south in the west margin as a balanced tree
 from the port at mid-height to each partition's ``clk_dem`` pin. East of the
 stack, each group's link receiver sits beside its partition's link pins. The
-eight banks form one column of four facing pairs (R0 above MX), centred on the
-stack's mid-height, and each pair's channel holds both banks' arbiters,
-selection and DOUT registers. The pending table and the scheduler sit west of
-the column, the BTP and the AHB slave at the south edge, and the decoder ports
-along the east edge.
+eight banks form one column of four facing pairs (R0 above MX), placed 300 um
+east of the stack (x = 1,730.40 um) and centred on the stack's mid-height.
+Each pair's 130 um channel holds both banks' arbiters, selection and DOUT
+registers, and the 60 um gaps between pairs are kept free of cells. The
+pending table and the scheduler sit west of the column, and the BTP and the
+AHB slave at the south edge.
+
+East of the column each decoder port has a fence of its own, 535.5 um wide and
+about 317 um tall, which holds the port's FIFO rows, output registers and their
+clock gates at 45% density. The fenced cells are those whose name inside the
+port matches ``g_row``, ``dec_``, ``out_word``, ``read_row``, ``write_row``,
+``row_count``, ``data_valid``, ``u_out_gate`` or ``u_word_gate``. The four fences
+are stacked about the column's middle, port 0 northmost, from y = 1,285 um to
+2,586 um, 10 um apart. Without them the banks' pull spread each port's rows
+over the column, and the rows' gated clocks had long leaves. A 15 um channel
+along the east edge is left for the port buffers. The read request logic of
+each port stays outside its fence, because its grant returns from the banks'
+arbiters in the same cycle. A first try with the whole port fenced read
+-2.515 ns at placement on that loop.
+
+The placer's own regions cannot be used here. The placer counts the dummy
+area of the whole die into each region and stops on a target density of
+-0.01 (GPL-0302). Global placement therefore places every cell once, maps each
+fence's cells into the fence with their arrangement kept, holds them there
+while the rest is placed again, and then removes the fences, so that later
+buffers go where they are needed.
+
+Two kinds of buffer stand beside the SRAMs. Placement puts an
+``sg13g2_buf_4`` beside each SRAM input pin that is driven from more than
+100 um away, because such wires broke the macros' own slew limits at the
+typical and fast corners once routed. The clock tree puts an ``sg13g2_buf_8``
+beside each SRAM clock pin whose tap is far off or has other loads.
 
 .. list-table::
    :header-rows: 1
@@ -741,12 +780,13 @@ along the east edge.
      - Pins
    * - west
      - ``sym_*`` and ``scan_in[4g+3:4g]`` (group ``g`` beside its slice),
-       ``clk_dem``, ``rst_dem_n``
+       ``clk_dem`` and ``rst_dem_n`` at the stack's mid-height
    * - east
-     - ``dec_*``, ``clk_core``, ``rst_core_n``
+     - ``dec_*`` of each port beside its fence, ``clk_core`` and
+       ``rst_core_n`` between ports 1 and 2
    * - south
-     - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``,
-       ``scan_out``
+     - ``scan_out``, ``scan_en`` and ``test_mode`` below the stack, then
+       ``hclk``, ``hresetn`` and ``ahb_*``
 
 The top routes signals up to TopMetal1 and uses TopMetal2 for power. Its
 TopMetal2 straps connect to the partitions' TopMetal1 supply pins.
@@ -787,10 +827,17 @@ reset (``sg13g2_sdfrbpq_1``) alone is 63.5 um2, so the share of flip-flops
 decides whether an outline holds. Utilization counts cells and macros over the
 core, not halos.
 
-The outline is computed from the measured cell area of the synthesized
-netlist after its ABC buffers are removed, at 56% utilization and an aspect of
-1.5:1. The figures below are measured in run 5 of the placement flow
-(commit 3604894), except where marked as planned.
+The first outline was computed from the cell area of the synthesized netlist
+after its ABC buffers are removed, at 56% utilization and an aspect of 1.5:1.
+That die, 1,339.68 x 903.42 um (run 5 of the placement flow, commit 3604894),
+reached 57.3% after placement and 61.1% after routing, because the clock tree,
+the repairs and the hold cells add about four points. The outline is
+therefore sized from the routed area of the partition at RTL freeze, that of
+its fifth whole sign-off run: 420,563 um2 of standard cells and 301,300 um2 of
+macros, at 56% and 1.5:1. It is fixed in the flow's settings, and the
+sign-off limits hold the die area to a goal of 1,270,000 to 1,320,000 um2.
+The figures below are from the sixth build of the partition (flow of commit
+b221ea2), except where marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -800,45 +847,60 @@ netlist after its ABC buffers are removed, at 56% utilization and an aspect of
      - Measured
    * - standard cells at floorplan
      - 16,000, 315,148 um2
-     - 18,975, 360,082 um2
+     - 18,975, 360,082 um2 (synthesized)
+   * - standard cells after routing
+     -
+     - 22,820, 411,477 um2, of which 593 hold cells
    * - core needed, (cells + 301,300 um2 of macros) / 0.56
      - 1,100,800 um2
-     - 1,181,039 um2
+     - 1,289,041 um2 from the routed area at RTL freeze
    * - core, whole rows and sites
      - 1,280 x 860 um, 1.49:1
-     - 1,331.04 x 888.30 um, 1.498:1
-   * - die
-     -
-     - 1,339.68 x 903.42 um
+     - 1,381.92 x 922.32 um (2,879 sites, 244 rows), 1,274,572 um2, 1.498:1
+   * - die, the outline
+     - die area 1,270,000 to 1,320,000 um2 (sign-off goal)
+     - 1,390.56 x 937.44 um, 1,303,567 um2, 1.483:1
    * - utilization at floorplan
      - 56%
-     - 55.9%
-   * - utilization after placement
-     -
-     - 57% (676,471 um2)
+     - 51.9%
+   * - utilization after routing
+     - 56%
+     - 55.9% (712,777 um2)
 
-The north and south macros take 2 x 219.77 = 439.5 um of the 888.3 um height,
-which leaves a band of 449 um between their faces, or 409 um inside the halos.
-West of the macros about 645 um remain for the ``clk_dem`` logic.
+The routed area at RTL freeze fills 56.6% of this core. The sixth build routes
+to 9,086 um2 less standard-cell area than the fifth, about as much as its hold
+cells shrank (593 cells and 4,616 um2 against 1,891 and 13,833 um2), and
+reaches 55.9%. Utilization after routing is measured by
+``measure-floorplan-bdf_group`` (``scripts/measure_floorplan.py``), which
+passes on the sixth build.
 
-The top's height follows from the stack. Four partitions of 903.42 um and
-three channels of 20 um make 3,673.7 um. The die was planned at 3,560 um for
-partitions of 860 um and is raised to 3,730.86 um, which leaves about 28.6 um
-at the north and south edges. The width is the 40 um west margin, the
-1,339.68 um partitions, and 1,420.3 um east of the stack. The bank column
-takes 784.5 um of that, 824.5 um with its halos, and 595.8 um remain for the
-receivers, the pending table, the scheduler and the decoder ports. The eight
-banks stack to 8 x 191.34 = 1,530.7 um before their channels, well inside the
-height.
+The north and south macros take 2 x 219.77 = 439.5 um of the 922.3 um height,
+which leaves a band of 483 um between their faces, or 443 um inside the halos.
+West of the macros about 696 um remain for the ``clk_dem`` logic.
 
-The top's core of 2,791.20 x 3,715.74 um covers 10,371,373 um2. The partitions
-take 4,841,175 um2 and the macros 1,250,307 um2. The top's own cells take
-852,345 um2 at floorplan (45,080 cells, buffers and ties included), so the
-top's utilization is 67.0% at floorplan with the partitions counted as macros,
-and 68% after placement. The plan gave about 60% for 15,000 cells. The top's
-size is set by the stack and the bank column, not by its logic. Standard cells
-fill about 20% of the room left between blocks and macros, which leaves room
-for the crossbar's wiring and for hold cells.
+The top's height follows from the stack. Four partitions of 937.44 um and
+three channels of 20 um make 3,809.8 um. The die was planned at 3,560 um for
+partitions of 860 um and is raised to 3,866.94 um, which leaves 28.59 um at
+the north and south edges. The width of 3,100 um is the 40 um west margin, the
+1,390.56 um partitions, a gap of 300 um, the bank column of 784.5 um, the
+decoder port fences of 535.5 um with 30 um of halo and gap ahead of them, and
+the 15 um channel along the east edge. The gap west of the column leaves
+260 um between the halos for the receivers, the pending table and the
+scheduler. The eight banks stack to 8 x 191.34 = 1,530.7 um, and with their
+channels and gaps the column is 2,230.7 um tall, well inside the height.
+
+Each fence is sized for its port's fenced cells at 45%. In the top's floorplan
+by the flow of commit b221ea2, at the RTL freeze, each port has 2,116 such
+cells of 76,223 um2, which gives 84 rows (317.52 um) of 535.48 um.
+
+The top's core of 3,091.20 x 3,851.82 um covers 11,906,746 um2. The partitions
+take 5,214,266 um2 and the macros 1,250,307 um2. In the same floorplan the
+top's own cells take 854,176 um2 (45,131 cells, buffers and ties included), so
+the top's utilization is 61.5% at floorplan with the partitions counted as
+macros, and 62% after placement. The plan gave about 60% for 15,000 cells. The
+top's size is set by the stack, the bank column and the port fences, not by
+its logic. Standard cells fill about 16% of the room left between blocks and
+macros, which leaves room for the crossbar's wiring and for hold cells.
 
 Channels between partitions are 20 um wide, inside the limit of 25 um. Every
 partition pin faces west or east, so no signal crosses the stack in a channel.
@@ -969,12 +1031,74 @@ to the four partition pins with equal delay. Skew is 0.6 ns within a domain and
 0.8 ns across the hierarchy, measured flat. Skew targets count flip-flop clock
 pins only, because the macro clocks are tapped early on purpose.
 
+In the partition both trees are built to one insertion target. In scan shift
+one clock drives both clock pins, and every path between the domains, chain
+links and crossings alike, then sees no difference of latency. The fifth build
+had an insertion delay of 1.43 ns on ``clk_core`` and 1.95 ns on ``clk_dem``.
+The clock tree stage therefore brings the median arrival of the
+``clk_core`` registers to that of the ``clk_dem`` registers with buffers at the
+``clk_core`` pin. Medians are used because the clock pin of a falling-edge
+register rises half a period later and would pull a mean. In the sixth build
+five buffers move the ``clk_core`` registers from 1.46 to 2.10 ns at the
+placement estimate. Routed and extracted, at the slow corner without derates,
+the trees of the sixth build measure as follows (``measure-clock-bdf_group``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flip-flops
+     - Insertion delay (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - 1,074
+     - 1.843 to 2.045
+     - 0.201
+   * - ``clk_dem``
+     - 2,266
+     - 1.702 to 2.027
+     - 0.325
+
+The SRAM clock pins are hung on their taps before the ``clk_core`` registers
+are moved. At the placement estimate the ``B_CLK`` pins tap the ``clk_core``
+tree at 1.01 ns against registers at about 2.10 ns, and the ``A_CLK`` pins tap
+the ``clk_dem`` tree at 1.21 ns against registers at 2.10 ns. The lead is
+therefore about 1.1 ns on port B and 0.9 ns on port A, more than the planned
+0.8 ns (estimate). The input paths into the macros give up the larger lead in
+setup, and the hold cells that remain on the macro inputs count under macro
+pin.
+
+At the top the trunk buffers stand 250 um apart. At the kit's 100 um spacing
+the register tree was 16 levels deep, and the registers came out 4.7 to
+6.4 ns at the placement estimate, against 4.3 to 5.5 ns at 250 um. After the
+tree is built, each subtree whose latest register is earlier than the 95th
+percentile of all register arrivals gets ``sg13g2_buf_8`` buffers at its root,
+from the port down, in three rounds. A partition's ``clk_core`` pin counts as
+a register, with the latency inside taken from the partition's slow view, and
+a subtree with only lockup latches below is left alone. At the placement
+estimate this brings the registers to 4.87 to 5.48 ns with 1,115 buffers
+(estimate). No clock repeaters are added after the tree, because on the top's
+ECO run they unbalanced it (skew 1.847 ns).
+
+The ``hclk`` tree follows ``clk_core``. Buffers at the ``hclk`` pin bring the
+median of its registers to that of the ``clk_core`` registers. The ``clk_dem``
+trunk then brings the mean arrival at the four partitions' ``clk_dem`` pins to
+the mean arrival at their ``clk_core`` pins, with buffers at the ``clk_dem``
+port. The two pins are balanced as equals, because the partition's trees end
+at one insertion. The partition's slow view gives a ``max_clock_tree_path`` of
+2.016 ns at ``clk_core`` and 1.818 ns at ``clk_dem``, but that is the longest
+path to any sink of the model and not the registers' arrival, so no offset is
+taken from it.
+
+The top is being rebuilt on its present floorplan and tree. Its routed clock
+figures are given in the README's table and in the run records.
+
 Hold budget
 -----------
 
 Hold-fixing cells take less than 10% of each level's standard-cell area. At
-the measured size that is about 36,000 um2 in a partition, some 2,200
-``sg13g2_dlygate4sd3_1`` cells (estimate). The area is reported for each level
+the routed size of the partition's sixth build (411,477 um2) that is
+41,148 um2. The area is reported for each level
 by cause, and a cell is counted once, under the first of these causes that one
 of its paths has.
 
@@ -998,6 +1122,34 @@ Each hold cell added for the fast corner costs setup on the same path at the
 slow corner, and at 56% utilization hold cells compete for room with the
 crossbar. The early macro clock serves most of the hold on macro inputs, and
 the lockup latches most of the hold between domains on the chains.
+
+In the partition the trees at one insertion and the chains ordered by clock
+gate cut the hold cells from 1,891 to 593. The fifth build's figures are those
+of the run record ``hold_cells`` (``make hold-report`` at commit 828c209), and
+the sixth build's come from the same classifier
+(``make -f scripts/measure.mk measure-hold-bdf_group``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Fifth build (cells)
+     - Sixth build (cells)
+   * - crossing
+     - 1,051
+     - 0
+   * - macro pin
+     - 531
+     - 493
+   * - scan chain
+     - 54
+     - 10
+   * - other
+     - 255
+     - 90
+   * - total
+     - 1,891, 13,833.0 um2, 3.29%
+     - 593, 4,615.8 um2, 1.12%
 
 Counting hold cells
 ~~~~~~~~~~~~~~~~~~~
@@ -1111,26 +1263,44 @@ uncovered branches are listed in the verification record.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 4e194db. The clock-tree, routing and sign-off
-runs that followed called for no RTL change. A later change to the RTL
-needs a reason from a report, a review or a failing test, and its commit
-message names that reason.
+The RTL is frozen at commit e2b072c. It was first frozen at commit 4e194db,
+and of the clock-tree, routing and sign-off runs that followed, one called
+for a change. The fourth whole sign-off run of the top missed setup by
+2.300 ns at slow. Its worst path ran from the crossbar's read tags beside the
+banks, through the OR over the eight banks that forms ``read_data_valid``, into
+the row clock gates of a decoder port. At commit e2b072c the crossbar also
+gives ``read_data_valid_early``, the same OR one cycle ahead, and each decoder
+port registers it as ``data_valid`` for bypass and push (see Design review,
+Registered data valid at the decoder ports). The value is the same in every
+cycle, so the dispatch timing above is unchanged. The partition's RTL is not
+touched. Synthesized at the new freeze, the top has 36,138 cells of its own
+and 8,394 flip-flops.
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and its commit message names that reason.
 
 Status
 ------
 
-The partition is signed off: its fourth whole run of the sign-off command
-passed every check (run record ``signoff_bdf_group_4``), and so did its fifth,
-on a rebuild from a clean build folder (``signoff_bdf_group_5``). After routing it
-has 420,563 um2 of standard cells (24,081 cells, 1,891 of them hold cells)
-and 301,300 um2 of macros, 721,863 um2 in all. At 56% utilization and 1.5:1
-that gives a core of 1,390.5 x 927.0 um (1,289,041 um2) and, with the
-present margins, a die of about 1,399.2 x 942.1 um. The present die,
-1,339.68 x 903.42 um, was sized from the placed area and reaches 61.1% after
-routing; the partition is kept at this outline for the top's first pass, and
-the larger outline is the one to take at the next floorplan.
+The partition is signed off on its fifth build. Its fourth whole run of the
+sign-off command passed every check (run record ``signoff_bdf_group_4``), and
+so did its fifth, on a rebuild from a clean build folder
+(``signoff_bdf_group_5``). That build's die, 1,339.68 x 903.42 um, was sized
+from the synthesized area and reached 61.1% after routing.
 
-The top is routed to GDS and is not signed off. Its second pass (run
+The sixth build of the partition (flow of commit b221ea2) takes the outline of
+Sizes and areas, die 1,390.56 x 937.44 um (1,303,567 um2), and builds both
+trees to one insertion. After routing it has 411,477 um2 of standard cells
+(22,820 cells, 593 of them hold cells, 1.12%) and 301,300 um2 of macros, at a
+utilization of 55.9% and a die aspect of 1.483. Its trees measure 1.843 to
+2.045 ns on ``clk_core`` (skew 0.201 ns) and 1.702 to 2.027 ns on ``clk_dem``
+(skew 0.325 ns). These figures come from the project's own measurements
+(``measure-floorplan-bdf_group``, ``measure-clock-bdf_group`` and
+``measure-hold-bdf_group``). The whole sign-off run of the sixth build is not
+yet on record.
+
+The top is routed to GDS and is not signed off. Its last routed pass, the
+second (run
 records ``route_bdf_top_2``, ``signoff_bdf_top_3`` and, on a rebuild from a
 clean build folder, the whole run ``signoff_bdf_top_4``, whose drc on the
 kit's main rules, LVS and levels pass) routes clean, with no
@@ -1144,13 +1314,18 @@ skew worse (run record ``eco_bdf_top_1``), so the top goes to sign-off as
 routed, without them. Timing of the top
 read through the partition's abstract views remains an estimate until flat
 timing passes (flat: setup -1.52 ns, hold -0.17 ns in func, -0.33 ns in
-shift).
+shift). Its worst setup path led to the RTL change of the present freeze.
+
+The top is now being rebuilt at that freeze on its present floorplan (see
+Floorplan, Top) and clock tree (see Clock trees), against the partition's
+sixth build. Its figures are given in the README's table and in the run
+records as they are measured.
 
 The following points are open:
 
-* The top's own logic is 36,087 cells at ``PENDING_DEPTH`` = 16, about 2.4
-  times the planned 15,000.
+* The top's own logic is 36,138 cells at ``PENDING_DEPTH`` = 16 and the
+  present freeze, about 2.4 times the planned 15,000.
 * The partition is 18,452 cells, 15% above the 16,000 of the statement of
   work. The planned size above is corrected to the measured one.
-* The top die is 3,730.86 um tall, not the planned 3,560 um.
+* The top die is 3,100 x 3,866.94 um, not the planned 2,800 x 3,560 um.
 * The top's timing, routing, antenna and clock-tree items above.
