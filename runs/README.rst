@@ -242,6 +242,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0 (router); drc not run
      - 1,165,097
      - eco_bdf_top_1.rst
+   * - signoff-6
+     - bdf_group
+     - whole sign-off at the 56% outline, both trees at one insertion (flow of b221ea2)
+     - +0.602 (clk_core)
+     - 0
+     - +0.066 ns
+     - 0
+     - 0 (sign-off drc)
+     - 411,477
+     - signoff_bdf_group_6.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
