@@ -223,9 +223,14 @@ if level == "bdf_top" and banks and has_setting("port_fence_density"):
         raise RuntimeError(f"decoder ports without cells: {[len(group) for group in port_cells]}")
     fence_x0 = column_x + bank_width + halo + float(setting("port_fence_gap"))
     fence_x1 = core_x1 - float(setting("port_fence_edge"))
-    heights = [snap(area / float(setting("port_fence_density")) / (fence_x1 - fence_x0), row_height)
-               for area in port_area]
     gap = float(setting("port_fence_gap"))
+    if has_setting("port_fence_column") and int(setting("port_fence_column")):
+        # the fences share the column's height, each beside its own pair of banks
+        height = math.floor((column_height - gap * 3) / 4 / row_height) * row_height
+        heights = [height] * 4
+    else:
+        heights = [snap(area / float(setting("port_fence_density")) / (fence_x1 - fence_x0), row_height)
+                   for area in port_area]
     stack = sum(heights) + gap * (len(heights) - 1)
     top = snap(stack_mid + stack / 2, row_height)
     for index, height in enumerate(heights):

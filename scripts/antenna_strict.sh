@@ -21,6 +21,8 @@ command -v klayout >/dev/null || fail "klayout not found"
 [ -f "$deck_dir/antenna.drc" ] || fail "the kit's antenna deck is missing ($deck_dir/antenna.drc)"
 [ -f "$gds" ] || fail "no GDS at $gds"
 mkdir -p "$work" || fail "cannot make $work"
+# klayout reads the report path relative to the input's folder, so both go absolute
+gds=$(realpath "$gds") work=$(realpath "$work")
 deck=$work/antenna_strict.drc
 report=$work/antenna_strict.lyrdb
 rm -f "$report"

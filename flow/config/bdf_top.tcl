@@ -12,11 +12,14 @@ set macro_halo 20.0
 # Metal5; at 100 um the west mouth of a middle pair overflowed, so the channel is 130 um
 set bank_pair_channel 130.0
 set bank_pair_gap 60.0
-# the column stands 300 um east of the stack, and the room east of it holds the decoder ports' fences, each
-# sized to hold its FIFO and output registers at 45%, with a 15 um channel along the edge for the port buffers
+# The column stands 300 um east of the stack, and the room east of it holds the decoder ports' fences, with a
+# 15 um channel along the edge for the port buffers. The fences share the column's height, one beside each pair
+# of banks: stacked about the middle at 45% (1,301 um), the four ports' read data met at the column's middle and
+# global routing still overflowed 30,218 times after three passes, most on Metal4.
 set bank_column_gap 300.0
 set port_fence_members {(g_row|dec_|out_word|read_row|write_row|row_count|data_valid|u_out_gate|u_word_gate)}
 set port_fence_density 0.45
+set port_fence_column 1
 set port_fence_gap 10.0
 set port_fence_edge 15.0
 set routing_layers {Metal2 TopMetal1}
