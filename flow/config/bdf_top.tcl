@@ -3,7 +3,7 @@ set synth_flatten {bdf_sync bdf_reset_sync bdf_clock_gate bdf_ram_1p_512x64 bdf_
 set synth_blackboxes {bdf_group}
 
 # floorplan
-set floorplan_die {3100 3560}
+set floorplan_die {2800 3560}
 set floorplan_core_margin 4.0
 set group_west_offset 40.0
 set group_channel 20.0
@@ -16,10 +16,6 @@ set bank_pair_gap 60.0
 # 15 um channel along the edge for the port buffers. The fences share the column's height, one beside each pair
 # of banks: stacked about the middle at 45% (1,301 um), the four ports' read data met at the column's middle and
 # global routing still overflowed 30,218 times after three passes, most on Metal4.
-set bank_column_gap 300.0
-set port_fence_members {(g_row|dec_|out_word|read_row|write_row|row_count|data_valid|u_out_gate|u_word_gate)}
-set port_fence_density 0.45
-set port_fence_column 1
 set port_fence_gap 10.0
 set port_fence_edge 15.0
 set routing_layers {Metal2 TopMetal1}
