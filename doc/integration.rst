@@ -218,8 +218,8 @@ Floorplan and pins
      - Metal2 to Metal5
      - Metal3, 0.8 x 0.2 um, west and east edges
    * - ``bdf_top``
-     - 3,100 x 3,866.94, 11,987,514 um2
-     - 3,091.20 x 3,851.82, lower left corner at (4.32, 7.56)
+     - 2,800 x 3,866.94, 10,827,432 um2
+     - 2,791.20 x 3,851.82, lower left corner at (4.32, 7.56)
      - Metal2 to TopMetal1
      - Metal3 on the west and east edges, Metal2 on the south edge
 
@@ -232,9 +232,9 @@ is planned.
 The four partitions are placed in R0, 40 um from the block's west edge, with
 channels of 20 um, group 0 northmost (lower left corners at y = 2,900.91,
 1,943.47, 986.03 and 28.59 um for groups 0 to 3). The eight soft-buffer banks
-form one column east of the stack, centred on its mid-height. East of the
-column, each decoder port's FIFO rows and output registers sit beside that
-port's pins. The BTP macro and the AHB slave sit at the south edge. The reasons
+form one column east of the stack, centred on its mid-height, with the
+decoder ports' logic on both sides of it. The BTP macro and the AHB slave sit
+at the south edge. The reasons
 are given in Specification, Floorplan.
 
 Pins are listed from north to south on the west and east edges, and from west
@@ -619,10 +619,9 @@ routed and signed off, the following stay open:
   between ``clk_core`` and ``hclk`` at the ports
 - the top's timing, flat timing across the hierarchy and the IR drop of the
   top's grid on the new floorplan
-- hand-off views of the partition's sixth build and of the top's next build
-  (the views on record were written from the partition's fifth build and the
-  top's second routed pass)
+- hand-off views of the top's next build (the partition's sixth build reads
+  back within 0.052 ns at every mode and corner; the top's views on record
+  were written from its second routed pass)
 
-The block is 3,100 x 3,866.94 um, against a plan of 2,800 x 3,560 um. It is
-taller because the partitions came out larger than planned, and wider to hold
-the gap west of the bank column and the decoder port fences east of it.
+The block is 2,800 x 3,866.94 um, against a plan of 2,800 x 3,560 um. It is
+taller because the partitions came out larger than planned.

@@ -735,37 +735,28 @@ whole partition, which carry its supply pins.
 Top
 ~~~
 
-The top die is 3,100 x 3,866.94 um. The four partitions are stacked in R0 along
+The top die is 2,800 x 3,866.94 um. The four partitions are stacked in R0 along
 the west side, 40 um from the west edge, with channels of 20 um. The
 ``clk_dem`` trunk runs north and south in the west margin as a balanced tree
 from the port at mid-height to each partition's ``clk_dem`` pin. East of the
 stack, each group's link receiver sits beside its partition's link pins. The
-eight banks form one column of four facing pairs (R0 above MX), placed 300 um
-east of the stack (x = 1,730.40 um) and centred on the stack's mid-height.
-Each pair's 130 um channel holds both banks' arbiters, selection and DOUT
+eight banks form one column of four facing pairs (R0 above MX), centred
+between the stack and the east edge and on the stack's mid-height. Each
+pair's 130 um channel holds both banks' arbiters, selection and DOUT
 registers, and the 60 um gaps between pairs are kept free of cells. The
-pending table and the scheduler sit west of the column, and the BTP and the
-AHB slave at the south edge.
+pending table and the scheduler sit west of the column, the decoder ports on
+both sides of it, and the BTP and the AHB slave at the south edge.
 
-East of the column each decoder port has a fence of its own, 535.5 um wide and
-about 317 um tall, which holds the port's FIFO rows, output registers and their
-clock gates at 45% density. The fenced cells are those whose name inside the
-port matches ``g_row``, ``dec_``, ``out_word``, ``read_row``, ``write_row``,
-``row_count``, ``data_valid``, ``u_out_gate`` or ``u_word_gate``. The four fences
-are stacked about the column's middle, port 0 northmost, from y = 1,285 um to
-2,586 um, 10 um apart. Without them the banks' pull spread each port's rows
-over the column, and the rows' gated clocks had long leaves. A 15 um channel
-along the east edge is left for the port buffers. The read request logic of
-each port stays outside its fence, because its grant returns from the banks'
-arbiters in the same cycle. A first try with the whole port fenced read
--2.515 ns at placement on that loop.
-
-The placer's own regions cannot be used here. The placer counts the dummy
-area of the whole die into each region and stops on a target density of
--0.01 (GPL-0302). Global placement therefore places every cell once, maps each
-fence's cells into the fence with their arrangement kept, holds them there
-while the rest is placed again, and then removes the fences, so that later
-buffers go where they are needed.
+Fences that kept each decoder port's FIFO rows, output registers and clock
+gates beside its pins east of the column were tried in four arrangements
+(run record ``place_bdf_top_3``). None of them routed. A fenced port takes
+the read data of all eight banks, and since the banks block Metal1 to
+Metal4, that data runs out of each pair's channel and along the column to
+every fence, so global routing overflowed 17,787 to 30,218 times after three
+passes. The fence code stays in the flow and is not set for the top. The
+placer's own regions could not be used either, because the placer counts
+the dummy area of the whole die into each region and stops on a target
+density of -0.01 (GPL-0302).
 
 Two kinds of buffer stand beside the SRAMs. Placement puts an
 ``sg13g2_buf_4`` beside each SRAM input pin that is driven from more than
@@ -782,8 +773,8 @@ beside each SRAM clock pin whose tap is far off or has other loads.
      - ``sym_*`` and ``scan_in[4g+3:4g]`` (group ``g`` beside its slice),
        ``clk_dem`` and ``rst_dem_n`` at the stack's mid-height
    * - east
-     - ``dec_*`` of each port beside its fence, ``clk_core`` and
-       ``rst_core_n`` between ports 1 and 2
+     - ``dec_*`` of each port over its quarter of the middle 70% of the
+       edge, ``clk_core`` and ``rst_core_n`` between ports 1 and 2
    * - south
      - ``scan_out``, ``scan_en`` and ``test_mode`` below the stack, then
        ``hclk``, ``hresetn`` and ``ahb_*``
@@ -881,26 +872,21 @@ West of the macros about 696 um remain for the ``clk_dem`` logic.
 The top's height follows from the stack. Four partitions of 937.44 um and
 three channels of 20 um make 3,809.8 um. The die was planned at 3,560 um for
 partitions of 860 um and is raised to 3,866.94 um, which leaves 28.59 um at
-the north and south edges. The width of 3,100 um is the 40 um west margin, the
-1,390.56 um partitions, a gap of 300 um, the bank column of 784.5 um, the
-decoder port fences of 535.5 um with 30 um of halo and gap ahead of them, and
-the 15 um channel along the east edge. The gap west of the column leaves
-260 um between the halos for the receivers, the pending table and the
-scheduler. The eight banks stack to 8 x 191.34 = 1,530.7 um, and with their
-channels and gaps the column is 2,230.7 um tall, well inside the height.
+the north and south edges. The width of 2,800 um is the 40 um west margin, the
+1,390.56 um partitions, and 1,369.4 um east of the stack. The bank column
+takes 784.5 um of that, centred, which leaves about 272 um on each side
+between the halos for the receivers, the pending table, the scheduler and
+the decoder ports. The eight banks stack to 8 x 191.34 = 1,530.7 um, and
+with their channels and gaps the column is 2,230.7 um tall, well inside the
+height.
 
-Each fence is sized for its port's fenced cells at 45%. In the top's floorplan
-by the flow of commit b221ea2, at the RTL freeze, each port has 2,116 such
-cells of 76,223 um2, which gives 84 rows (317.52 um) of 535.48 um.
-
-The top's core of 3,091.20 x 3,851.82 um covers 11,906,746 um2. The partitions
-take 5,214,266 um2 and the macros 1,250,307 um2. In the same floorplan the
-top's own cells take 854,176 um2 (45,131 cells, buffers and ties included), so
-the top's utilization is 61.5% at floorplan with the partitions counted as
-macros, and 62% after placement. The plan gave about 60% for 15,000 cells. The
-top's size is set by the stack, the bank column and the port fences, not by
-its logic. Standard cells fill about 16% of the room left between blocks and
-macros, which leaves room for the crossbar's wiring and for hold cells.
+The top's core of 2,791.20 x 3,851.82 um covers 10,751,216 um2. In the
+floorplan by the flow of commit c7829b5, at the RTL freeze, the top's own
+cells take 854,176 um2 (45,131 cells, buffers and ties included) and the
+partitions and macros 6,464,574 um2, so the top's utilization is 68.1% at
+floorplan with the partitions counted as macros. The plan gave about 60% for
+15,000 cells. The top's size is set by the stack and the bank column, not
+by its logic.
 
 Channels between partitions are 20 um wide, inside the limit of 25 um. Every
 partition pin faces west or east, so no signal crosses the stack in a channel.
@@ -1282,44 +1268,30 @@ test, and its commit message names that reason.
 Status
 ------
 
-The partition is signed off on its fifth build. Its fourth whole run of the
-sign-off command passed every check (run record ``signoff_bdf_group_4``), and
-so did its fifth, on a rebuild from a clean build folder
-(``signoff_bdf_group_5``). That build's die, 1,339.68 x 903.42 um, was sized
-from the synthesized area and reached 61.1% after routing.
+The partition is signed off at its outline. The sixth build (flow of commit
+b221ea2, RTL of the freeze commit e2b072c) takes the outline of Sizes and
+areas, die 1,390.56 x 937.44 um (1,303,567 um2), and builds both trees to one
+insertion. Its sixth whole run of the sign-off command passed every check
+(run record ``signoff_bdf_group_6``) with setup +0.602 ns and hold +0.066 ns,
+and its release run passed the release bars (``release_bdf_group``). After
+routing it has 411,477 um2 of standard cells (22,820 cells, 593 of them hold
+cells, 1.12%) and 301,300 um2 of macros, at a utilization of 55.9% and a die
+aspect of 1.483. Its trees measure 1.843 to 2.045 ns on ``clk_core`` (skew
+0.201 ns) and 1.702 to 2.027 ns on ``clk_dem`` (skew 0.325 ns), by the
+project's own measurements.
 
-The sixth build of the partition (flow of commit b221ea2) takes the outline of
-Sizes and areas, die 1,390.56 x 937.44 um (1,303,567 um2), and builds both
-trees to one insertion. After routing it has 411,477 um2 of standard cells
-(22,820 cells, 593 of them hold cells, 1.12%) and 301,300 um2 of macros, at a
-utilization of 55.9% and a die aspect of 1.483. Its trees measure 1.843 to
-2.045 ns on ``clk_core`` (skew 0.201 ns) and 1.702 to 2.027 ns on ``clk_dem``
-(skew 0.325 ns). These figures come from the project's own measurements
-(``measure-floorplan-bdf_group``, ``measure-clock-bdf_group`` and
-``measure-hold-bdf_group``). The whole sign-off run of the sixth build is not
-yet on record.
-
-The top is routed to GDS and is not signed off. Its last routed pass, the
-second (run
-records ``route_bdf_top_2``, ``signoff_bdf_top_3`` and, on a rebuild from a
-clean build folder, the whole run ``signoff_bdf_top_4``, whose drc on the
-kit's main rules, LVS and levels pass) routes clean, with no
-cell between bank pairs, SRAM clock pins tapped about 0.8 ns ahead of the
-registers, and the partitions' clk_dem pins balanced against their clk_core
-pins for scan shift. It leaves setup misses on crossbar wires (-2.300 ns at
+The top is not signed off. Its last whole sign-off run (``signoff_bdf_top_4``,
+on the earlier floorplan, partition and RTL) passed drc on the kit's main
+rules, LVS and levels, and left setup misses on crossbar wires (-2.300 ns at
 slow), hold misses of up to 0.226 ns, slew and capacitance misses, clock
 slews at typical over the limit at the decoder ports' gated clocks, and 19
-nets over the antenna ratio. Its ECO passes ran once and made setup and
-skew worse (run record ``eco_bdf_top_1``), so the top goes to sign-off as
-routed, without them. Timing of the top
-read through the partition's abstract views remains an estimate until flat
-timing passes (flat: setup -1.52 ns, hold -0.17 ns in func, -0.33 ns in
-shift). Its worst setup path led to the RTL change of the present freeze.
-
-The top is now being rebuilt at that freeze on its present floorplan (see
-Floorplan, Top) and clock tree (see Clock trees), against the partition's
-sixth build. Its figures are given in the README's table and in the run
-records as they are measured.
+nets over the antenna ratio. Its worst setup path led to the RTL change of
+the present freeze. The top's fifth pass, at that freeze on the floorplan
+above and the clock tree of Clock trees, against the partition's sixth
+build, ends the tree stage at -0.42 ns setup and +0.04 ns hold at the
+placement estimate and passed global route with 4 congested edges; its
+routed figures go to the README's table and the run records as they are
+measured.
 
 The following points are open:
 
@@ -1327,5 +1299,5 @@ The following points are open:
   present freeze, about 2.4 times the planned 15,000.
 * The partition is 18,452 cells, 15% above the 16,000 of the statement of
   work. The planned size above is corrected to the measured one.
-* The top die is 3,100 x 3,866.94 um, not the planned 2,800 x 3,560 um.
+* The top die is 2,800 x 3,866.94 um, not the planned 2,800 x 3,560 um, since the partition is taller.
 * The top's timing, routing, antenna and clock-tree items above.
