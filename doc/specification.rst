@@ -1054,16 +1054,19 @@ therefore about 1.1 ns on port B and 0.9 ns on port A, more than the planned
 setup, and the hold cells that remain on the macro inputs count under macro
 pin.
 
-At the top the trunk buffers stand 250 um apart. At the kit's 100 um spacing
-the register tree was 16 levels deep, and the registers came out 4.7 to
+At the top the trunk buffers stand 250 um apart. On a fenced floorplan of
+the third placement (run record ``place_bdf_top_3``) the register tree was 16
+levels deep at the kit's 100 um spacing, and the registers came out 4.7 to
 6.4 ns at the placement estimate, against 4.3 to 5.5 ns at 250 um. After the
 tree is built, each subtree whose latest register is earlier than the 95th
 percentile of all register arrivals gets ``sg13g2_buf_8`` buffers at its root,
 from the port down, in three rounds. A partition's ``clk_core`` pin counts as
 a register, with the latency inside taken from the partition's slow view, and
 a subtree with only lockup latches below is left alone. At the placement
-estimate this brings the registers to 4.87 to 5.48 ns with 1,115 buffers
-(estimate). No clock repeaters are added after the tree, because on the top's
+estimate this brought the registers of that floorplan to 4.87 to 5.48 ns
+with 1,115 buffers, and those of the fifth pass's floorplan from 3.67 to
+4.72 ns to 4.07 to 4.72 ns with 899 buffers (estimates), with the
+partitions' pins at 2.36 ns, 4.39 ns through the hierarchy. No clock repeaters are added after the tree, because on the top's
 ECO run they unbalanced it (skew 1.847 ns).
 
 The ``hclk`` tree follows ``clk_core``. Buffers at the ``hclk`` pin bring the
