@@ -252,6 +252,26 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0 (sign-off drc)
      - 411,477
      - signoff_bdf_group_6.rst
+   * - place-3
+     - bdf_top
+     - four fenced floorplans of the decoder ports (flow of b221ea2 to f66d549), none routed
+     - -3.60 to -0.71 after the tree (clk_core, estimate)
+     - -119.9 to -5.7
+     - -0.93 ns fast (estimate)
+     - 17,787 to 30,218 after three passes
+     - -
+     - 1,083,409 (after the tree)
+     - place_bdf_top_3.rst
+   * - grt-5
+     - bdf_top
+     - unfenced floorplan on the sixth partition, balanced tree (flow of a20444e); global route passed, repairs under way at the time of this table
+     - -0.42 after the tree (clk_core, estimate)
+     - -1.78
+     - +0.04 ns (estimate)
+     - 4 edges on Metal5 after 50 passes
+     - -
+     - 1,083,543 (after the tree)
+     - place_bdf_top_3.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
