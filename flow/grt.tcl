@@ -68,6 +68,9 @@ puts "grt: $overflows congested edges after global routing, $overflow_limit allo
 if {$overflows > $overflow_limit} {
   error "grt: $overflows congested edges, more than the $overflow_limit the detailed router is left"
 }
+# The later incremental routes (antenna repair, repairs below) would each spend the 50 passes again on the
+# edges that are left: on the top's fifth pass the antenna round's reroute took 30 minutes for 531 nets.
+grt::set_congestion_iterations 3
 
 # antennas before the timing read, since the diodes load the nets
 # A level may ask for a margin, since the router's layers can differ from the guides'
