@@ -264,7 +264,7 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - place_bdf_top_3.rst
    * - grt-5
      - bdf_top
-     - unfenced floorplan on the sixth partition, balanced tree (flow of a20444e); global route passed, repairs under way at the time of this table
+     - unfenced floorplan on the sixth partition, balanced tree (flow of a20444e and 9c771ac); first global route passed with 4 congested edges, the stage stopped in its repairs (EST-0005 after the antenna round)
      - -0.42 after the tree (clk_core, estimate)
      - -1.78
      - +0.04 ns (estimate)

@@ -95,3 +95,24 @@ fence arrangement that keeps the data at the column's mouths (for example
 the FIFO rows of every port beside each pair, with only the output
 registers fenced at the pins). The picture runs/bdf_top_place_fenced.png
 shows try d's placement density.
+
+Global route of try e
+---------------------
+
+Try e's first global route ended its 50 congestion passes with 4 edges over
+on Metal5 out of 4,092,400, and global_route stopped the stage (GRT-0116)
+after 29 minutes. The flow now leaves up to 20 such edges to the detailed
+router (commit a20444e). On the rerun each incremental reroute spent the 50
+passes again on the edges left over, 30 minutes for the antenna round's 531
+nets, so the stage was stopped. With the later routes limited to three
+passes (commit 9c771ac) the antenna round took two minutes and ended with no
+violation, and the stage then stopped on the first parasitic estimate::
+
+    [INFO GRT-0006] Repairing antennas, iteration 3.
+    [INFO GRT-0012] Found 0 antenna violations.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The cause is not found. The fourth top run's floorplan, on the shorter
+stack, routed without overflow and never took this path. The next step is a
+first global route without overflow, so that no congested edge is carried
+into the repairs.

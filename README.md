@@ -61,14 +61,21 @@ hand-off views and their read-back, and the hold report by cause; CI.
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-- The top is not signed off. Its fifth pass (unfenced floorplan on the
-  taller stack, trunk buffers 250 um apart, subtrees balanced after the
-  tree, SRAM pins driven from beside them) passed global route with 4
-  congested edges out of 4,092,400 and is being routed. Four fenced
+- The top is not signed off, and the present design has no routed top.
+  Its fifth pass (unfenced floorplan on the taller stack, trunk buffers
+  250 um apart, subtrees balanced after the tree, SRAM pins driven from
+  beside them) ended the tree stage at -0.42 ns setup and +0.04 ns hold
+  (estimates) and its first global route with 4 congested edges out of
+  4,092,400 after 50 passes. The global-route stage then stopped: with
+  those edges left, each incremental reroute spent 50 passes again (30
+  minutes for the antenna round), and with the later routes limited to
+  three passes the stage ended on EST-0005 (no global route to estimate
+  from) after its antenna round, whose cause is not found. Four fenced
   floorplans, which kept each decoder port beside its pins, did not route
   (`runs/place_bdf_top_3.rst`), so the gated clocks of the decoder ports'
   FIFO rows may again span the bank column (the fourth run's clock slew
-  miss).
+  miss). Next: a first global route without overflow (the fourth run's
+  floorplan had none), then the detailed route and a whole sign-off run.
 - Flat timing across the hierarchy, top skew, antenna, slew and
   capacitance at the top wait on the fifth pass's routed database.
 - The top's own logic is 36,138 cells against the planned 15,000, at the
