@@ -37,7 +37,9 @@ set image_density_map 1
 # layers keep nearly all their tracks; never 0, which the router reads as unblocked
 # With Metal3 at 0.5, 14 tiles still overflowed after 50 iterations, all at the west mouth of the
 # middle pair's channel, where the crossbar's read data turns into the channel.
-set grt_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+# On the sixth partition's taller stack, with Metal3 at 0.3, 4 edges on Metal5 stayed over after 50 passes, and
+# congested edges carried into the repairs stopped the stage; Metal3 at 0.2 gives the horizontal layers more room.
+set grt_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
 # clock tree: buffers 250 um apart on the trunks, since at the kit's 100 um the top's register tree was 16 levels
 # deep over 2.5 mm of average sink wire, with 4.7 to 6.4 ns of insertion at the placement estimate
