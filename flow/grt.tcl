@@ -54,15 +54,19 @@ foreach {layer adjustment} $grt_adjustments {
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 # Up to 20 congested edges are left to the detailed router, which clears them; more stop the level here. The
 # top's fifth pass ended its 50 passes with 4 edges over on Metal5, out of 4,092,400.
+# the router writes no report when nothing is congested, so an old one goes first
+file delete -force $out/reports/congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose -allow_congestion
 set overflows 0
-set report [open $out/reports/congestion.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr overflows
+if {[file exists $out/reports/congestion.rpt]} {
+  set report [open $out/reports/congestion.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr overflows
+    }
   }
+  close $report
 }
-close $report
 set overflow_limit 20
 puts "grt: $overflows congested edges after global routing, $overflow_limit allowed"
 if {$overflows > $overflow_limit} {

@@ -116,3 +116,19 @@ The cause is not found. The fourth top run's floorplan, on the shorter
 stack, routed without overflow and never took this path. The next step is a
 first global route without overflow, so that no congested edge is carried
 into the repairs.
+
+With the Metal3 adjustment at 0.2 (commit 1b362c0) the first global route of
+the same placement ended without overflow after 23 passes::
+
+    Metal2          381860        159226           41.70%             0 /  0 /  0
+    Metal3         1088749        277881           25.52%             0 /  0 /  0
+    Metal4         1104179        295364           26.75%             0 /  0 /  0
+    Metal5         1464188        112926            7.71%             0 /  0 /  0
+    TopMetal1       204584         26332           12.87%             0 /  0 /  0
+    Total          4243560        871729           20.54%             0 /  0 /  0
+
+That stage printed "4 congested edges" all the same: the router writes no
+congestion report when nothing is congested, and the count read the
+previous run's file. grt.tcl now deletes the report before routing (the pass
+in the build folder ran without that change). The repairs, detailed route
+and sign-off of this pass were not finished at the time of this record.
