@@ -76,6 +76,18 @@ if {$overflows > $overflow_limit} {
 # edges that are left: on the top's fifth pass the antenna round's reroute took 30 minutes for 531 nets.
 grt::set_congestion_iterations 3
 
+# The top's fifth pass stopped twice on EST-0005 (no global routes) right after the antenna round, which had
+# rerouted its nets incrementally with congested edges left from the first route. Where that happens the level
+# is routed again from scratch, diodes in place, and the estimate taken from that route; a second failure stops.
+proc grt_estimate {} {
+  global out
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "grt: estimate failed ($message); global route again from scratch"
+    global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion_reroute.rpt -allow_congestion
+    estimate_parasitics -global_routing
+  }
+}
+
 # antennas before the timing read, since the diodes load the nets
 # A level may ask for a margin, since the router's layers can differ from the guides'
 repair_antennas $diode_cell -iterations 3 \
@@ -85,7 +97,7 @@ check_antennas -report_file $out/reports/grt_antenna.rpt
 
 # setup on the routes' parasitics, where the level asks for it: the top's routes detour round the banks, which
 # block Metal1 to Metal4, and placement's straight-line estimate misses that by up to 5 ns
-estimate_parasitics -global_routing
+grt_estimate
 if {[info exists ::env(FLOW_GRT_SETUP)] && $::env(FLOW_GRT_SETUP)} {
   # with the level's margins on slew and capacitance, since routed wires come out longer than their guides
   repair_design {*}[expr {[info exists grt_repair_margin] ? [list -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin] : {}}]
@@ -94,7 +106,7 @@ if {[info exists ::env(FLOW_GRT_SETUP)] && $::env(FLOW_GRT_SETUP)} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/congestion_setup.rpt
   global_connect
-  estimate_parasitics -global_routing
+  grt_estimate
   report_worst_slack -max
 }
 
@@ -112,7 +124,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_incremental.rpt
 global_connect
 
-estimate_parasitics -global_routing
+grt_estimate
 source flow/timing_report.tcl
 timing_report $out/reports/grt_timing.rpt "global routes"
 report_worst_slack -max
