@@ -219,6 +219,12 @@ foreach item $sram_clocks {
   lassign [[$iterm getInst] getLocation] sram_x sram_y
   set best ""
   set best_cost 1e9
+  # A level may keep the taps within reach of the pin (sram_tap_reach, um): the top's bank3 took a tap 1,690 um
+  # away across the bank column, whose wire the global route took round the banks (0.78 pF, 2.25 ns). Where
+  # nothing is within reach the nearest tap serves; the lead buffers below make up the arrival.
+  set reach [expr {[info exists sram_tap_reach] && $sram_tap_reach ne "" ? $sram_tap_reach : 1e9}]
+  set nearest ""
+  set nearest_distance 1e9
   foreach net [tree_nets $root 0] {
     set driver ""
     set fanout 0
@@ -235,6 +241,13 @@ foreach item $sram_clocks {
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     set distance [ord::dbu_to_microns $distance]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {$distance > $reach} {
+      continue
+    }
     # about 0.1 ns of wire and load for every 200 um to the pin
     set cost [expr {abs([clock_arrival $driver] + $distance / 2000.0 - $target)}]
     if {$cost < $best_cost} {
@@ -243,7 +256,7 @@ foreach item $sram_clocks {
     }
   }
   if {$best eq ""} {
-    set best $root
+    set best [expr {$nearest ne "" ? $nearest : $root}]
   }
   $iterm connect $best
   lappend taps [list $iterm $mean $target]

@@ -28,7 +28,9 @@ set ::clock_tree_built 1
 foreach {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+# a level may keep its clock nets on the upper layers (clock_routing_layers)
+set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : $routing_layers}]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
 # parasitics of the routed wires, read into every corner
 extract_parasitics -ext_model_file $rcx_rules

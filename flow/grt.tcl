@@ -51,7 +51,9 @@ if {$diodes} {
 foreach {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+# a level may keep its clock nets on the upper layers (clock_routing_layers)
+set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : $routing_layers}]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 # Up to 20 congested edges are left to the detailed router, which clears them; more stop the level here. The
 # top's fifth pass ended its 50 passes with 4 edges over on Metal5, out of 4,092,400.
 # the router writes no report when nothing is congested, so an old one goes first

@@ -41,6 +41,13 @@ set image_density_map 1
 # congested edges carried into the repairs stopped the stage; Metal3 at 0.2 gives the horizontal layers more room.
 set grt_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
+# global route: clock nets on Metal4 to TopMetal1. On Metal2 upwards, the fifth pass's tree, balanced at the
+# placement estimate (registers 4.07 to 4.72 ns), came out 0.29 ns later at the median and up to 1.52 ns later on
+# the global routes, which took leaf and trunk wires round the banks (974 clock pins over 0.5 ns later); with
+# Metal4 upwards the same tree shifted 0.03 ns at the median and 135 pins over 0.5 ns, and worst hold before repair
+# went from -1.00 to -0.45 ns (one global route and estimate of the tree stage's database, slow corner).
+set clock_routing_layers {Metal4 TopMetal1}
+
 # clock tree: buffers 250 um apart on the trunks, since at the kit's 100 um the top's register tree was 16 levels
 # deep over 2.5 mm of average sink wire, with 4.7 to 6.4 ns of insertion at the placement estimate
 set cts_buffer_distance 250
@@ -48,6 +55,9 @@ set cts_buffer_distance 250
 # clock tree: subtrees balanced to the 95th percentile of the registers' arrivals after the tree is built
 set cts_balance_percentile 95
 set cts_balance_cell sg13g2_buf_8
+
+# clock tree: each SRAM clock pin takes a tap within 300 um, so that no tap wire crosses the bank column
+set sram_tap_reach 300
 
 # clock tree: a buffer of its own beside each SRAM clock pin that its tap drives from afar or with other loads
 set sram_clock_driver sg13g2_buf_8
