@@ -103,12 +103,16 @@ grt_estimate
 if {[info exists ::env(FLOW_GRT_SETUP)] && $::env(FLOW_GRT_SETUP)} {
   # with the level's margins on slew and capacitance, since routed wires come out longer than their guides
   repair_design {*}[expr {[info exists grt_repair_margin] ? [list -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin] : {}}]
-  repair_timing -setup -skip_last_gasp
+  # Buffers stay: on the fifth pass the repair removed 15, and one of them left a nor2_1 of the crossbar's bank
+  # address driving 0.44 pF of wire across two banks once rerouted (5.6 ns of slew, worst setup -4.18 ns).
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/congestion_setup.rpt
   global_connect
   grt_estimate
+  # slew and capacitance again on the rerouted nets; the hold round's incremental route routes the new buffers
+  repair_design {*}[expr {[info exists grt_repair_margin] ? [list -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin] : {}}]
   report_worst_slack -max
 }
 
