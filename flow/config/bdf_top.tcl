@@ -56,8 +56,10 @@ set cts_buffer_distance 250
 set cts_balance_percentile 95
 set cts_balance_cell sg13g2_buf_8
 
-# clock tree: each SRAM clock pin takes a tap within 300 um, so that no tap wire crosses the bank column
-set sram_tap_reach 300
+# clock tree: each SRAM clock pin takes a tap within 800 um, so that no tap wire crosses the bank column (the
+# fifth pass's taps lay 350 to 709 um from their pins but bank3's 1,690 um; at 300 um none was in reach, and the
+# nearest taps left bank5 and the BTP SRAM 0.2 ns after their registers instead of 0.8 ns before)
+set sram_tap_reach 800
 
 # clock tree: a buffer of its own beside each SRAM clock pin that its tap drives from afar or with other loads
 set sram_clock_driver sg13g2_buf_8
