@@ -113,6 +113,9 @@ if {[info exists ::env(FLOW_GRT_SETUP)] && $::env(FLOW_GRT_SETUP)} {
   grt_estimate
   # slew and capacitance again on the rerouted nets; the hold round's incremental route routes the new buffers
   repair_design {*}[expr {[info exists grt_repair_margin] ? [list -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin] : {}}]
+  # and setup once more, since that repair's fanout buffers are small: on the sixth pass a bank arbiter's grant
+  # reached bank 6's data multiplexers through a buf_2 and a buf_1 on 0.41 and 0.27 pF (2.1 ns, worst -1.40 ns)
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal
   report_worst_slack -max
 }
 
