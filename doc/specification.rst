@@ -762,7 +762,13 @@ Two kinds of buffer stand beside the SRAMs. Placement puts an
 ``sg13g2_buf_4`` beside each SRAM input pin that is driven from more than
 100 um away, because such wires broke the macros' own slew limits at the
 typical and fast corners once routed. The clock tree puts an ``sg13g2_buf_8``
-beside each SRAM clock pin whose tap is far off or has other loads.
+beside each SRAM clock pin whose tap is far off or has other loads. At the
+top each SRAM clock pin takes its tap within 800 um, so that no tap wire
+crosses the bank column, and the clock nets are routed on Metal4 to
+TopMetal1: on Metal2 upwards the global routes took clock wires round the
+banks, which block Metal1 to Metal4, and the registers' clock came up to
+1.5 ns later than the tree was balanced for (run record
+``grt_bdf_top_5``).
 
 .. list-table::
    :header-rows: 1
