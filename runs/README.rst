@@ -272,6 +272,36 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - -
      - 1,083,543 (after the tree)
      - place_bdf_top_3.rst
+   * - route-5
+     - bdf_top
+     - the same pass with Metal3 at 0.2 (1b362c0) and the global-route stage of 7172ce3: first route without overflow, then setup and hold repair on the global routes; detailed route and final, no ECO
+     - -4.18 at global route (estimate); -5.059 at the flow's extraction (clk_core)
+     - -486.5
+     - -0.729 ns slow, -0.413 ns fast (flow's extraction)
+     - 0 after 23 passes
+     - 130 (router)
+     - 1,156,925
+     - grt_bdf_top_5.rst
+   * - grt-6a
+     - bdf_top
+     - sixth pass: SRAM taps within 800 um (76b3cef), clock nets on Metal4 to TopMetal1, setup round without buffer removal and with slew repair after it (d6caa26)
+     - -1.404 at global route (clk_core, estimate)
+     - -33.6
+     - -0.144 ns (estimate)
+     - 0
+     - -
+     - -
+     - grt_bdf_top_5.rst
+   * - signoff-top-6
+     - bdf_top
+     - sixth pass with setup repair after the second slew repair (ecebc24): global route -0.443 (estimate), detailed route, final, whole sign-off run; SIGNOFF FAIL (routing, drc, lvs), open antenna, slack, clocks, electrical
+     - -1.736 (clk_core, sign-off)
+     - -167.4 at sign-off
+     - -0.518 ns slow, -0.438 ns fast (sign-off)
+     - 0
+     - 31 (router); 3 TM1.b in sign-off drc, 3 shorts in lvs
+     - 1,120,613
+     - signoff_bdf_top_6.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
