@@ -53,8 +53,14 @@ each SRAM clock pin is tapped ahead of the registers around it on purpose.
 The partition's figures below are from its sixth build (flow of commit
 b221ea2), routed and extracted, at the slow corner without derates and with an
 ``sg13g2_buf_4`` driving each clock pin. The SRAM taps are at the placement
-estimate. The top's figures depend on its next routed build on the present
-floorplan and are given in the README's table when they are measured.
+estimate. The top's figures are from its sixth pass (flow of commit ecebc24),
+routed and extracted, which is not signed off: ``clk_core`` reaches the top's
+registers at 4.278 to 6.076 ns (skew 1.799 ns, over the 0.6 ns target, the
+latest being the crossbar's read-data registers), ``hclk`` at 4.213 to
+4.357 ns (skew 0.145 ns), and ``clk_dem`` reaches the partitions' registers at
+up to 4.059 ns through the hierarchy (skew 0.408 ns). An integrator balancing
+``hclk`` against ``clk_core`` at the ports should take these as the release
+database's figures, not as targets met.
 
 .. list-table::
    :header-rows: 1
@@ -608,20 +614,24 @@ views-bad`` reads back the partition with a Liberty whose delays are all
 Open items
 ----------
 
-The partition is signed off on its fifth build, whose die was 1,339.68 x
-903.42 um. Its sixth build, at the outline given here, has been measured by
-the project's own scripts, and its whole sign-off run is not yet on record.
-The top is not signed off, and it is being rebuilt on the present floorplan
-and clock tree against the partition's sixth build. Until that build is
-routed and signed off, the following stay open:
+The partition is signed off on its sixth build, at the outline given here
+(run record ``signoff_bdf_group_6``, and the release run). The top is not
+signed off: release 1.0 carries its sixth pass, whose misses are listed in
+the pending list and in the run record ``signoff_bdf_top_6``. An integrator
+should expect, from that database:
 
-- the insertion delay and skew of the top's trees, and the skew allowed
-  between ``clk_core`` and ``hclk`` at the ports
-- the top's timing, flat timing across the hierarchy and the IR drop of the
-  top's grid on the new floorplan
-- hand-off views of the top's next build (the partition's sixth build reads
-  back within 0.052 ns at every mode and corner; the top's views on record
-  were written from its second routed pass)
+- setup misses of up to 1.736 ns at slow inside the top (the
+  request-to-grant path through the bank arbiters), and hold misses of up to
+  0.518 ns into the crossbar's read-data registers; the port paths meet their
+  budgets except output hold at fast (-0.069 ns in the functional mode at
+  ``scan_out[15]``, -0.150 ns in scan shift at ``ahb_hrdata``)
+- 31 routing violations, among them 4 shorts, and 25 nets over the antenna
+  ratio, so the top's GDS is not fit for tape-out as it stands
+- clock skew of 1.799 ns at the top's registers, against the 0.6 ns target
+- flat timing across the hierarchy failing with these misses
+
+The hand-off views of both levels are written from these databases and read
+back within 0.052 ns (partition) and 0.081 ns (top) at every mode and corner.
 
 The block is 2,800 x 3,866.94 um, against a plan of 2,800 x 3,560 um. It is
 taller because the partitions came out larger than planned.

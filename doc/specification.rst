@@ -1289,18 +1289,21 @@ aspect of 1.483. Its trees measure 1.843 to 2.045 ns on ``clk_core`` (skew
 0.201 ns) and 1.702 to 2.027 ns on ``clk_dem`` (skew 0.325 ns), by the
 project's own measurements.
 
-The top is not signed off. Its last whole sign-off run (``signoff_bdf_top_4``,
-on the earlier floorplan, partition and RTL) passed drc on the kit's main
-rules, LVS and levels, and left setup misses on crossbar wires (-2.300 ns at
-slow), hold misses of up to 0.226 ns, slew and capacitance misses, clock
-slews at typical over the limit at the decoder ports' gated clocks, and 19
-nets over the antenna ratio. Its worst setup path led to the RTL change of
-the present freeze. The top's fifth pass, at that freeze on the floorplan
-above and the clock tree of Clock trees, against the partition's sixth
-build, ends the tree stage at -0.42 ns setup and +0.04 ns hold at the
-placement estimate and passed global route with 4 congested edges; its
-routed figures go to the README's table and the run records as they are
-measured.
+The top is not signed off. Its sixth pass (flow of commit ecebc24, on the
+floorplan above, the tree of Clock trees with SRAM taps within 800 um and
+clock nets routed on Metal4 to TopMetal1) ended its whole sign-off run with
+SIGNOFF FAIL (run record ``signoff_bdf_top_6``): setup -1.736 ns at slow on
+the request-to-grant path through a bank arbiter, hold -0.518 ns at slow and
+-0.438 ns at fast into the crossbar's read-data registers, whose clock comes
+up to 1.8 ns after the earliest registers' once routed, 31 routing
+violations with 4 shorts, 25 antenna nets, and clock slew at typical over the
+limit on 71 pins. drc on the kit's main rules found only the route's three
+TopMetal1 spacing items, and IR drop, power, constraints, crossings,
+equivalence, the bench, mutants and coverage passed. Its hold cells are
+2.71% of its standard-cell area.
+
+Release 1.0 (tag ``v1.0``) goes out from these two databases: the
+partition signed off, the top not (run record ``release_1_0``).
 
 The following points are open:
 
@@ -1309,4 +1312,5 @@ The following points are open:
 * The partition is 18,452 cells, 15% above the 16,000 of the statement of
   work. The planned size above is corrected to the measured one.
 * The top die is 2,800 x 3,866.94 um, not the planned 2,800 x 3,560 um, since the partition is taller.
-* The top's timing, routing, antenna and clock-tree items above.
+* The top's timing, routing, antenna and clock-tree items above, each a row
+  of the pending list with its figure.
