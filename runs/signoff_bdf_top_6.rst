@@ -27,8 +27,8 @@ Flow figures (``6_final.log``, the flow's own extraction)::
     timing: clk_core hold WNS -0.438 ns, TNS -12.232 ns, 235 endpoints
 
 The flow's worst setup and hold equal sign-off's to the picosecond (-1.736
-and -0.518 ns at slow, -0.438 ns at fast), so finding 4 of the review holds on
-this build.
+and -0.518 ns at slow, -0.438 ns at fast): the flow extracts and times as
+sign-off does on this build.
 
 The tool's lines::
 
