@@ -60,7 +60,7 @@ scan chains with a shift simulation and a four-state simulation, passing on
 both final netlists; the partition at its outline, signed off and passing
 the release bars; the hand-off views of both levels and their read-back;
 the hold report by cause (both levels under 10%); CI (`make ci`, 8 passed, 0
-failed at commit ecebc24).
+failed at commit d5826fb).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
