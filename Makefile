@@ -78,7 +78,7 @@ SRAM_HOLD_MARGIN_bdf_group := 0.6
 cts-bdf_top: views-bdf_group
 cts-%: place-%
 	@$(STAGE) cts-$* build/$*/logs/4_cts.log \
-	  -i "build/$*/3_place.odb $(call sdc_files,$*) flow/cts.tcl flow/timing_setup.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -i "build/$*/3_place.odb $(call sdc_files,$*) flow/cts.tcl flow/clock_procs.tcl flow/timing_setup.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
 	  -o build/$*/4_cts.odb \
 	  -- env $(call env,$*) BDF_SCAN_FREE=1 FLOW_CORNERS="slow fast" FLOW_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$*) $(OPENROAD) flow/cts.tcl
 	@grep -h "^cts:\|^worst slack\|^tns" build/$*/logs/4_cts.log
@@ -98,7 +98,7 @@ GRT_SETUP_bdf_top := 1
 # enable's nets were left out of slew repair on the routes (3.37 ns at the decoder ports' clock gates).
 grt-%: cts-%
 	@$(STAGE) grt-$* build/$*/logs/5_1_grt.log \
-	  -i "build/$*/4_cts.odb $(call sdc_files,$*) flow/grt.tcl flow/timing_setup.tcl flow/timing_report.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -i "build/$*/4_cts.odb $(call sdc_files,$*) flow/grt.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/timing_setup.tcl flow/timing_report.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
 	  -o "build/$*/5_1_grt.odb build/$*/reports/grt_timing.rpt" \
 	  -- env $(call env,$*) BDF_SCAN_FREE=1 FLOW_CORNERS="slow fast" FLOW_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$*) \
 	    $(if $(GRT_SETUP_$*),FLOW_GRT_SETUP=1) $(OPENROAD) flow/grt.tcl

@@ -32,6 +32,105 @@ if {[info exists cts_repair_clock_nets] && $cts_repair_clock_nets} {
   estimate_parasitics -placement
   repair_clock_nets
 }
+# A level may split clock nets that the builder left over the fanout limit or spread too far (cts_split_span,
+# um of half perimeter over a net's loads). On the top's sixth pass the roots of decoder port 0's row and output
+# clocks drove 16 buffers against the kit's limit of 8, and leaves of its load clock reached registers 900 um
+# apart (862 ps of clock slew at typical, 26 to 35 diodes on one leaf), while the crossbar's read-data clock
+# gates of two bank pairs hung on one delay buffer 500 um away across a bank. Each such net's loads are halved
+# along their longer side until every group has at most the fanout limit of loads within the span, and each
+# group gets a buffer at its middle, so that every load of the net sits one buffer deeper and the balance below
+# evens the rest. Nets whose loads are all clock buffers are split on fanout only: their spread is the trunk's.
+proc split_groups {loads span fanout} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $fanout && ($span eq "" || $width + $height <= $span)} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span $fanout] \
+                 [split_groups [lrange $sorted $half end] $span $fanout]]
+}
+if {[info exists cts_split_span] && $cts_split_span ne ""} {
+  set split_fanout 8
+  set span_dbu [expr {$cts_split_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set split_count 0
+  set split_nets 0
+  for {set round 0} {$round < 4} {incr round} {
+    set candidates {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set driver ""
+      set loads {}
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          continue
+        }
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 1
+        }
+      }
+      if {$driver eq "" || [llength $loads] < 2} {
+        continue
+      }
+      set groups [split_groups $loads [expr {$leaf ? $span_dbu : ""}] $split_fanout]
+      if {[llength $groups] > 1} {
+        lappend candidates [list $net $groups]
+      }
+    }
+    if {![llength $candidates]} {
+      break
+    }
+    foreach candidate $candidates {
+      lassign $candidate net groups
+      foreach group $groups {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          set iterm [lindex $load 0]
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set sum_x [expr {$sum_x + [lindex $load 1]}]
+          set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set name clock_split_${round}_$split_count
+        insert_buffer -load_pins $pins -buffer_cell $cts_balance_cell -buffer_name $name
+        # the buffer takes a number after the name given, so it is found as the group's new driver
+        set inst ""
+        foreach term [[[lindex $group 0 0] getNet] getITerms] {
+          if {[$term isOutputSignal]} {
+            set inst [$term getInst]
+          }
+        }
+        if {$inst eq "" || ![string match ${name}* [lindex [split [$inst getName] /] end]]} {
+          error "cts: split buffer $name not found after insertion"
+        }
+        $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+        incr split_count
+      }
+      incr split_nets
+    }
+    puts "cts: split round $round, [llength $candidates] clock nets, $split_count buffers so far"
+  }
+  puts "cts: $split_nets clock nets split, $split_count buffers"
+  detailed_placement
+}
 global_connect
 
 write_db $out/4_cts_tree.odb
@@ -41,60 +140,7 @@ read_sdc $::env(FLOW_SDC)
 source flow/timing_setup.tcl
 estimate_parasitics -placement
 
-# nets below a root through buffers and inverters, and through clock gates when asked
-proc tree_nets {root through_gates} {
-  set nets [list $root]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      set passes [string match sg13g2_buf_* $master]
-      if {[string match sg13g2_inv_* $master] || ($through_gates && [string match sg13g2_*lgcp* $master])} {
-        set passes 1
-      }
-      if {[$iterm isInputSignal] && $passes} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc is_register_clock {iterm} {
-  set master [[[$iterm getInst] getMaster] getName]
-  return [expr {[string match sg13g2_*df* $master] && [[$iterm getMTerm] getName] eq "CLK"}]
-}
-
-proc clock_arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
-
-# the latency inside a hardened block from its slow view
-proc block_clock_latency {lib pin_name} {
-  set file [open $lib r]
-  set in_pin 0
-  set in_arc 0
-  set latency ""
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
-      set in_pin [expr {$name eq $pin_name}]
-      set in_arc 0
-    } elseif {$in_pin && [regexp {timing_type\s*:\s*max_clock_tree_path} $line]} {
-      set in_arc 1
-    } elseif {$in_pin && $in_arc && [regexp {values\("([0-9.eE+-]+)"\)} $line -> value]} {
-      set latency [expr {$latency eq "" ? $value : max($latency, $value)}]
-    }
-  }
-  close $file
-  if {$latency eq ""} {
-    error "cts: no max_clock_tree_path for $pin_name in $lib"
-  }
-  return $latency
-}
+source flow/clock_procs.tcl
 
 # A level may ask for the tree to be balanced after it is built: the builder balances gated branches against free
 # ones coarsely, and the top's registers came out 4.1 to 5.5 ns at the placement estimate. Each subtree whose
@@ -109,17 +155,6 @@ if {[info exists cts_balance_percentile] && $cts_balance_percentile ne ""} {
       dict set inside [[$inst getMaster] getName] [block_clock_latency $lib clk_core]
       break
     }
-  }
-  proc sink_arrival {iterm inside} {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[is_register_clock $iterm]} {
-      return [clock_arrival $iterm]
-    }
-    if {[dict exists $inside $master] && [[$iterm getMTerm] getName] eq "clk_core"} {
-      return [expr {[clock_arrival $iterm] + [dict get $inside $master]}]
-    }
-    return ""
   }
   set root [$block findNet clk_core]
   for {set round 0} {$round < 3} {incr round} {

@@ -100,12 +100,22 @@ check_antennas -report_file $out/reports/grt_antenna.rpt
 # setup on the routes' parasitics, where the level asks for it: the top's routes detour round the banks, which
 # block Metal1 to Metal4, and placement's straight-line estimate misses that by up to 5 ns
 grt_estimate
+
+# A level may balance its clock trees again on the routes (flow/clock_balance.tcl), before any repair reads them
+if {[info exists grt_clock_balance_percentile] && $grt_clock_balance_percentile ne ""} {
+  source flow/clock_balance.tcl
+  route_balance $grt_clock_balance_percentile $cts_balance_cell
+}
+
 if {[info exists ::env(FLOW_GRT_SETUP)] && $::env(FLOW_GRT_SETUP)} {
   # with the level's margins on slew and capacitance, since routed wires come out longer than their guides
   repair_design {*}[expr {[info exists grt_repair_margin] ? [list -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin] : {}}]
   # Buffers stay: on the fifth pass the repair removed 15, and one of them left a nor2_1 of the crossbar's bank
   # address driving 0.44 pF of wire across two banks once rerouted (5.6 ns of slew, worst setup -4.18 ns).
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal
+  # A level may repair setup with a margin (grt_setup_margin, ns): the sixth pass read -0.443 ns here and
+  # -1.736 ns once routed and extracted, where detailed routes came out longer than their guides.
+  set grt_setup_options [expr {[info exists grt_setup_margin] ? [list -setup_margin $grt_setup_margin] : {}}]
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal {*}$grt_setup_options
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/congestion_setup.rpt
@@ -115,7 +125,7 @@ if {[info exists ::env(FLOW_GRT_SETUP)] && $::env(FLOW_GRT_SETUP)} {
   repair_design {*}[expr {[info exists grt_repair_margin] ? [list -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin] : {}}]
   # and setup once more, since that repair's fanout buffers are small: on the sixth pass a bank arbiter's grant
   # reached bank 6's data multiplexers through a buf_2 and a buf_1 on 0.41 and 0.27 pF (2.1 ns, worst -1.40 ns)
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal {*}$grt_setup_options
   report_worst_slack -max
 }
 

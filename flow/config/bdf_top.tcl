@@ -81,3 +81,17 @@ set drt_antenna_repair 1
 
 # ECO: slew and capacitance repair on the routed wires before setup repair in the functional pass
 set eco_repair_design 1
+
+# clock tree: nets over the fanout limit, and leaves whose loads spread over 300 um, are split into groups with
+# a buffer each (flow/cts.tcl): the sixth pass's roots of decoder port 0's row clocks drove 16 buffers and leaves
+# of its load clock reached registers 900 um apart, 862 ps of clock slew at typical
+set cts_split_span 300
+
+# global route: the trees balanced again on the routes' parasitics to the 99th percentile of the sinks' arrivals
+# (flow/clock_balance.tcl); the sixth pass's crossbar read-data registers came 1.8 ns after the earliest
+# registers once routed, against 0.65 ns at the placement estimate
+set grt_clock_balance_percentile 99
+
+# global route: setup repair with a margin of 0.3 ns, since the sixth pass read -0.443 ns here and -1.736 ns
+# routed and extracted
+set grt_setup_margin 0.3
