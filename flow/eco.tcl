@@ -275,7 +275,27 @@ if {$reroute} {
   }
 }
 if {$full_route} {
-  global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt -verbose
+  # As in the global-route stage, a few congested edges are left to the detailed router, which clears them. The
+  # route starts here from a routed placement with the passes' cells legalized among the rest and no room to
+  # spread: the top's ECO on the sixth pass ended its 50 passes with 24 edges over (13 on Metal4) out of
+  # 4.2 million, and stopped on GRT-0116 without this. Over 50 stop the pass.
+  file delete -force $out/reports/eco_congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt -verbose \
+    -allow_congestion
+  set overflows 0
+  if {[file exists $out/reports/eco_congestion.rpt]} {
+    set report [open $out/reports/eco_congestion.rpt]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr overflows
+      }
+    }
+    close $report
+  }
+  puts "eco: $overflows congested edges after global routing, 50 allowed"
+  if {$overflows > 50} {
+    error "eco: $overflows congested edges, more than the 50 the detailed router is left"
+  }
 } else {
   global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
 }
