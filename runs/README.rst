@@ -302,6 +302,36 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 31 (router); 3 TM1.b in sign-off drc, 3 shorts in lvs
      - 1,120,613
      - signoff_bdf_top_6.rst
+   * - grt-7
+     - bdf_top
+     - seventh pass (d584ada): clock nets split over fanout 8 or 300 um, trees balanced again on the global routes, setup repair with a 0.3 ns margin
+     - 0.000 at global route (clk_core, estimate)
+     - 0
+     - -0.063 ns (estimate)
+     - 0
+     - -
+     - -
+     - signoff_bdf_top_7.rst
+   * - signoff-7
+     - bdf_group
+     - make signoff's steps from a clean checkout of 0ed7421; SIGNOFF PASS with the sixth build's figures
+     - +0.602 (sign-off)
+     - 0
+     - +0.066 ns (sign-off)
+     - 0
+     - 0
+     - 411,477
+     - signoff_bdf_group_7.rst
+   * - signoff-top-7
+     - bdf_top
+     - the same clean run: detailed route, final, whole sign-off run, no ECO
+     - -1.580 (clk_core, sign-off)
+     - -118.1 at sign-off
+     - -0.581 ns slow, -0.456 ns fast (sign-off)
+     - 0
+     - 126 (router)
+     - 1,158,117
+     - signoff_bdf_top_7.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

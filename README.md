@@ -23,8 +23,15 @@ ecebc24) with SIGNOFF FAIL: its detailed route left 31 violations (shorts in
 LVS, three TopMetal1 spacing items in drc), and setup, hold, slew, clock slew
 and antenna are open (`runs/signoff_bdf_top_6.rst`). Every miss is in
 `signoff/pending` with its figure and cause. The release record is
-`runs/release_1_0.rst`. The table gives each figure with the run that made
-it, each recorded in `runs/`; it was brought up to date at commit ed53a41.
+`runs/release_1_0.rst`. The steps of `make signoff` were then run from a
+clean checkout of commit 0ed7421: the partition signed off again with the
+same figures (`runs/signoff_bdf_group_7.rst`), and the top's seventh pass,
+with its clock trees balanced again on the global routes, ended SIGNOFF FAIL
+with setup -1.580 ns and hold -0.581 ns (`runs/signoff_bdf_top_7.rst`). It
+is not the release database, since it routed with 126 violations and its
+hold is worse. The table gives each figure with the run that made
+it, each recorded in `runs/`; it was brought up to date at commit ed53a41,
+and the seventh pass's figures are in its record.
 Figures marked as estimates rest on placement or global-route parasitics.
 
 ## Targets and results
@@ -60,7 +67,7 @@ scan chains with a shift simulation and a four-state simulation, passing on
 both final netlists; the partition at its outline, signed off and passing
 the release bars; the hand-off views of both levels and their read-back;
 the hold report by cause (both levels under 10%); CI (`make ci`, 8 passed, 0
-failed at commit d5826fb).
+failed at commit d5826fb, and again at 0ed7421).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
@@ -83,7 +90,15 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   size_limit_cells).
 - `make signoff` was not run from a clean checkout for this release; the
   release databases are the partition's sixth build and the top's sixth
-  pass, in the build folder, each from the commits named above.
+  pass, each from the commits named above. Its steps were run from a clean
+  checkout of 0ed7421 afterwards (partition SIGNOFF PASS, top SIGNOFF FAIL
+  on the seventh pass).
+- The seventh pass balanced the top's trees on the global routes (sinks
+  4.55 to 5.43 ns there), which cut setup to -1.580 ns (229 endpoints) but
+  not the crossbar's read-data registers' lateness: hold is -0.581 ns on the
+  same scan path. Next: give each bank's read-data clock gate its own
+  buffer on its side of the column, a register stage on the read tags
+  (case DV-1 of the review), and the ECO passes without clock changes.
 
 ## Using the repository
 
