@@ -324,7 +324,7 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - signoff_bdf_group_7.rst
    * - signoff-top-7
      - bdf_top
-     - the same clean run: detailed route, final, whole sign-off run, no ECO
+     - the same clean run: detailed route, final, sign-off run stopped at landing (slack, electrical, antenna, clocks open; routing, drc, lvs not ended), no ECO
      - -1.580 (clk_core, sign-off)
      - -118.1 at sign-off
      - -0.581 ns slow, -0.456 ns fast (sign-off)

@@ -13,13 +13,12 @@ cells (1.12%), and the same sign-off figures to the picosecond (setup
 threads: synthesis 11 s, placement 28 s, clock tree 47 s, global route 22 s,
 detailed route 276 s, ECO 660 s.
 
-The lock check is not applicable in a clone outside the project's folder;
+The lock check is not applicable in a clone outside the project's folder (its line is left out below);
 it passed in ``make ci`` on the same commit (8 passed, 0 failed). The tool's
 lines::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 1 s
     PASS  size         2 of 2 items passed, 4 s
     PASS  structure    7 of 7 items passed, 9 s

@@ -64,4 +64,32 @@ reports.
 
 This pass is not taken as the release database: its setup gain is smaller
 than what it loses in hold and routing. Not run on it: the ECO passes, and
-the project's own scripts except where named in the README.
+the project's own scripts.
+
+The whole sign-off run (``signoff run signoff/bdf_top.toml -j 8``) was
+stopped at landing after 12 minutes, before routing, drc, lvs, rtl and
+mutants ended. Its lines by then::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  bench        17 of 17 items passed, 22 s
+    PASS  coverage     3 of 3 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 97 s
+    PASS  crossings    4 of 4 items passed, 108 s
+    PASS  placement    3 of 3 items passed, 269 s
+    OPEN  antenna      0 of 1 items passed, 331 s
+    PASS  gatesim      24 of 24 items passed, 331 s
+    PASS  grid         7 of 7 items passed, 331 s
+    PASS  power        5 of 5 items passed, 405 s
+    PASS  parasitics   3 of 3 items passed, 460 s
+    OPEN  electrical   11 of 19 items passed, 461 s
+    OPEN  slack        23 of 36 items passed, 465 s
+    PASS  corners      12 of 12 items passed, 469 s
+    PASS  macros       15 of 15 items passed, 678 s
+    PASS  exceptions   3 of 3 items passed, 708 s
+    OPEN  clocks       10 of 13 items passed, 708 s
+    PASS  constrained  19 of 19 items passed, 709 s
+    PASS  sdc          22 of 22 items passed, 717 s

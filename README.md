@@ -26,8 +26,8 @@ and antenna are open (`runs/signoff_bdf_top_6.rst`). Every miss is in
 `runs/release_1_0.rst`. The steps of `make signoff` were then run from a
 clean checkout of commit 0ed7421: the partition signed off again with the
 same figures (`runs/signoff_bdf_group_7.rst`), and the top's seventh pass,
-with its clock trees balanced again on the global routes, ended SIGNOFF FAIL
-with setup -1.580 ns and hold -0.581 ns (`runs/signoff_bdf_top_7.rst`). It
+with its clock trees balanced again on the global routes, is not signed
+off: setup -1.580 ns and hold -0.581 ns (`runs/signoff_bdf_top_7.rst`). It
 is not the release database, since it routed with 126 violations and its
 hold is worse. The table gives each figure with the run that made
 it, each recorded in `runs/`; it was brought up to date at commit ed53a41,
@@ -91,8 +91,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 - `make signoff` was not run from a clean checkout for this release; the
   release databases are the partition's sixth build and the top's sixth
   pass, each from the commits named above. Its steps were run from a clean
-  checkout of 0ed7421 afterwards (partition SIGNOFF PASS, top SIGNOFF FAIL
-  on the seventh pass).
+  checkout of 0ed7421 afterwards (partition SIGNOFF PASS; on the top's
+  seventh pass the sign-off run was stopped at landing, with slack,
+  electrical, antenna and clocks open and routing, drc and lvs not ended).
 - The seventh pass balanced the top's trees on the global routes (sinks
   4.55 to 5.43 ns there), which cut setup to -1.580 ns (229 endpoints) but
   not the crossbar's read-data registers' lateness: hold is -0.581 ns on the
