@@ -68,7 +68,8 @@ the project's own scripts.
 
 The whole sign-off run (``signoff run signoff/bdf_top.toml -j 8``) was
 stopped at landing after 12 minutes, before routing, drc, lvs, rtl and
-mutants ended. Its lines by then::
+mutants ended. Its lines by then, the lock line (not applicable in a clone
+outside the project's folder) left out::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
