@@ -104,14 +104,21 @@ grt-%: cts-%
 	    $(if $(GRT_SETUP_$*),FLOW_GRT_SETUP=1) $(OPENROAD) flow/grt.tcl
 	@grep -h "^timing:\|overflow\|^grt:\|violations" build/$*/logs/5_1_grt.log | grep -v "^\[INFO GRT-0" | tail -20
 
-# the top's router stops after 12 passes (see flow/drt.tcl)
+# the top's router stops after 20 passes (see flow/drt.tcl)
 DRT_END_ITER_bdf_top := 20
+# Where the ECO stage routes a level again from its guides, the route stage only gives the ECO its routed
+# parasitics: its router stops after pass 3 and leaves the antenna round to the ECO's route. The top's two routes
+# of 20 passes took 7,802 s on the seventh pass, which with an ECO route of the same length does not fit a session.
+ROUTE_END_ITER_bdf_top := 3
+ROUTE_ANTENNA_bdf_top := 0
+route_iter = $(or $(ROUTE_END_ITER_$(1)),$(DRT_END_ITER_$(1)))
 
 route-%: grt-%
 	@$(STAGE) route-$* build/$*/logs/5_2_route.log \
 	  -i "build/$*/5_1_grt.odb flow/drt.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
 	  -o build/$*/5_route.odb \
-	  -- env $(call env,$*) $(if $(DRT_END_ITER_$*),FLOW_DRT_END_ITER=$(DRT_END_ITER_$*)) $(OPENROAD) flow/drt.tcl
+	  -- env $(call env,$*) $(if $(call route_iter,$*),FLOW_DRT_END_ITER=$(call route_iter,$*)) \
+	    $(if $(ROUTE_ANTENNA_$*),FLOW_DRT_ANTENNA_REPAIR=$(ROUTE_ANTENNA_$*)) $(OPENROAD) flow/drt.tcl
 	@grep -h "Total number of violations\|violations =\|antenna" build/$*/logs/5_2_route.log | tail -4
 
 # hold repair on the routed database in scan shift, which the flow's own repairs do not load, then in the
@@ -121,17 +128,18 @@ eco_env = $(call env,$(1)) FLOW_CORNERS="slow typ fast" FLOW_ECO_SDC=constraints
 
 # The ECO's passes at each level: scan shift, then the functional mode.
 ECO_PASSES_bdf_group := shift func
-# The top's ECO passes are left out: their first run on the top (runs/eco_bdf_top_1.rst) gave a worse routed
-# database than the route alone (sign-off setup -3.900 ns against -2.300, clk_core skew 1.847 ns against
-# 0.696), since the clock repeaters lengthened the long branches of the tree with nothing to balance them.
-# The top goes to sign-off as routed; `make ECO_PASSES_bdf_top="shift func" final-bdf_top` runs the passes.
-ECO_PASSES_bdf_top :=
+# The top's ECO passes run without clock repeaters. Their first run on the top (runs/eco_bdf_top_1.rst) gave a
+# worse routed database than the route alone (sign-off setup -3.900 ns against -2.300, clk_core skew 1.847 ns
+# against 0.696), since the clock repeaters lengthened the long branches of the tree with nothing to balance
+# them; the sixth and seventh passes went to sign-off as routed, with hold misses of -0.518 and -0.581 ns that no
+# stage repaired on the routed wires. ECO_CLOCK_bdf_top="0.17 250" puts the repeaters back.
+ECO_PASSES_bdf_top := shift func
 ECO_ONE_ROUTE_bdf_top := 1
-# The top's first ECO pass puts repeaters on clock nets whose sinks see over 0.17 ns of slew at slow and lie over
-# 250 um from their driver (flow/clock_repeaters.tcl); its functional pass leaves scan_en and test_mode free, as
-# placement and the tree do, so that the scan enable's long nets get slew repair too, and repairs setup with a
-# margin of 0.2 ns.
-ECO_CLOCK_bdf_top := 0.17 250
+# With ECO_CLOCK a level's first ECO pass puts repeaters on clock nets whose sinks see over SLEW ns of slew at
+# slow and lie over SPAN um from their driver (flow/clock_repeaters.tcl). The top's functional pass leaves
+# scan_en and test_mode free, as placement and the tree do, so that the scan enable's long nets get slew repair
+# too, and repairs setup with a margin of 0.2 ns.
+ECO_CLOCK_bdf_top :=
 ECO_SCAN_FREE_bdf_top := 1
 ECO_SETUP_MARGIN_bdf_top := 0.2
 eco_first = $(if $(ECO_CLOCK_$(1)),FLOW_ECO_CLOCK="$(ECO_CLOCK_$(1))")
