@@ -332,6 +332,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 126 (router)
      - 1,158,117
      - signoff_bdf_top_7.rst
+   * - signoff-8
+     - bdf_group
+     - rebuilt in an empty build folder at 9e298ab and signed off beside the top's eighth pass; SIGNOFF PASS with the sixth build's figures
+     - +0.602 (sign-off)
+     - 0
+     - +0.066 ns (sign-off)
+     - 0
+     - 0
+     - 411,477
+     - signoff_bdf_group_8.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
