@@ -146,7 +146,11 @@ eco_first = $(if $(ECO_CLOCK_$(1)),FLOW_ECO_CLOCK="$(ECO_CLOCK_$(1))")
 eco_func = $(if $(ECO_SCAN_FREE_$(1)),BDF_SCAN_FREE=1) $(if $(ECO_SETUP_MARGIN_$(1)),FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)))
 # With ECO_ONE_ROUTE the shift pass places its cells and leaves the detailed route to the functional pass, so
 # that the level is routed once; the router's pass cap applies to the ECO as well.
-eco_route = $(if $(ECO_ONE_ROUTE_$(1)),$(2)) $(if $(DRT_END_ITER_$(1)),FLOW_DRT_END_ITER=$(DRT_END_ITER_$(1)))
+# ECO_END_ITER and ECO_ANTENNA=0 give the ECO's route a pass cap of its own and leave its antenna round out, for a
+# quicker look at a level's timing on the ECO's wires; by default the ECO routes as the route stage's full route does.
+eco_iter = $(or $(ECO_END_ITER_$(1)),$(DRT_END_ITER_$(1)))
+eco_antenna = $(if $(ECO_ANTENNA_$(1)), FLOW_DRT_ANTENNA_REPAIR=$(ECO_ANTENNA_$(1)))
+eco_route = $(if $(ECO_ONE_ROUTE_$(1)),$(2)) $(if $(call eco_iter,$(1)),FLOW_DRT_END_ITER=$(call eco_iter,$(1)))$(call eco_antenna,$(1))
 eco_passes = $(if $(filter shift,$(ECO_PASSES_$(1))),\
   $(call eco_env,$(1),shift,5_route,5_3_eco_shift) $(call eco_first,$(1)) $(call eco_route,$(1),FLOW_ECO_ROUTE=0) $(OPENROAD) flow/eco.tcl && \
     $(call eco_env,$(1),func,5_3_eco_shift,5_3_eco) $(call eco_func,$(1)) $(call eco_route,$(1),FLOW_ECO_ROUTE_PENDING=1) $(OPENROAD) flow/eco.tcl,\
