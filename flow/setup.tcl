@@ -14,10 +14,24 @@ foreach rc_layer {TopMetal1 TopMetal2} {
   set capacitance [expr {[$tech_layer getCapacitance] * $width + 2.0 * [$tech_layer getEdgeCapacitance]}]
   lappend rc_lines "set_layer_rc -layer $rc_layer -resistance $resistance -capacitance $capacitance"
 }
+
+# Where the kit sets layer_capacitance and wire_capacitance, they replace the platform's values, which put Metal5
+# at half of what extraction gives it (flow/config/kit.tcl).
+proc fitted_capacitance {line capacitance} {
+  if {[regexp {^set_layer_rc -layer (\S+) } $line -> layer] && [info exists ::layer_capacitance] &&
+      [dict exists $::layer_capacitance $layer]} {
+    return [dict get $::layer_capacitance $layer]
+  }
+  if {[regexp {^set_wire_rc -(signal|clock) } $line -> kind] && [info exists ::wire_capacitance]} {
+    return [dict get $::wire_capacitance $kind]
+  }
+  return $capacitance
+}
 foreach rc_corner $corners {
   set rc_scope [expr {[llength $corners] > 1 ? [list -corner $rc_corner] : {}}]
   foreach line $rc_lines {
     if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )([0-9.eE+-]+)(.*)$} $line -> head capacitance tail]} {
+      set capacitance [fitted_capacitance $line $capacitance]
       eval $head[expr {$capacitance * $rc_capacitance_scale($rc_corner)}]$tail $rc_scope
     }
   }
