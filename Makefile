@@ -106,11 +106,8 @@ grt-%: cts-%
 
 # the top's router stops after 20 passes (see flow/drt.tcl)
 DRT_END_ITER_bdf_top := 20
-# Where the ECO stage routes a level again from its guides, the route stage only gives the ECO its routed
-# parasitics: its router stops after pass 3 and leaves the antenna round to the ECO's route. The top's two routes
-# of 20 passes took 7,802 s on the seventh pass, which with an ECO route of the same length does not fit a session.
-ROUTE_END_ITER_bdf_top := 3
-ROUTE_ANTENNA_bdf_top := 0
+# ROUTE_END_ITER and ROUTE_ANTENNA=0 make the route stage a quick one whose only use is the ECO's parasitics, where
+# the ECO routes the level again from its guides (the top's eighth pass: pass cap 3, no antenna round).
 route_iter = $(or $(ROUTE_END_ITER_$(1)),$(DRT_END_ITER_$(1)))
 
 route-%: grt-%
@@ -128,12 +125,13 @@ eco_env = $(call env,$(1)) FLOW_CORNERS="slow typ fast" FLOW_ECO_SDC=constraints
 
 # The ECO's passes at each level: scan shift, then the functional mode.
 ECO_PASSES_bdf_group := shift func
-# The top's ECO passes run without clock repeaters. Their first run on the top (runs/eco_bdf_top_1.rst) gave a
-# worse routed database than the route alone (sign-off setup -3.900 ns against -2.300, clk_core skew 1.847 ns
-# against 0.696), since the clock repeaters lengthened the long branches of the tree with nothing to balance
-# them; the sixth and seventh passes went to sign-off as routed, with hold misses of -0.518 and -0.581 ns that no
-# stage repaired on the routed wires. ECO_CLOCK_bdf_top="0.17 250" puts the repeaters back.
-ECO_PASSES_bdf_top := shift func
+# The top goes to sign-off as routed. Both ECO runs on the top gave a worse database than the route alone: the
+# first (runs/eco_bdf_top_1.rst) with clock repeaters, sign-off setup -3.900 ns against -2.300; the eighth pass's
+# without them (runs/signoff_bdf_top_8.rst), setup -7.496 ns at the flow's extraction against -1.365 ns before
+# it, since the full route that follows the repairs gives the crossbar's long, weakly driven nets other wires
+# than those they were repaired on. `make ECO_PASSES_bdf_top="shift func" final-bdf_top` runs the passes, and
+# ECO_CLOCK_bdf_top="0.17 250" puts the clock repeaters back.
+ECO_PASSES_bdf_top :=
 ECO_ONE_ROUTE_bdf_top := 1
 # With ECO_CLOCK a level's first ECO pass puts repeaters on clock nets whose sinks see over SLEW ns of slew at
 # slow and lie over SPAN um from their driver (flow/clock_repeaters.tcl). The top's functional pass leaves
