@@ -37,6 +37,11 @@ foreach rc_corner $corners {
   }
 }
 
+# FLOW_DRT_ANTENNA_REPAIR=0 leaves a level's antenna round out of a route (the Makefile's ROUTE_ANTENNA and ECO_ANTENNA)
+if {[info exists ::env(FLOW_DRT_ANTENNA_REPAIR)] && $::env(FLOW_DRT_ANTENNA_REPAIR) ne ""} {
+  set drt_antenna_repair $::env(FLOW_DRT_ANTENNA_REPAIR)
+}
+
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers -]
 

@@ -76,9 +76,8 @@ set grt_antenna_margin 20
 # on the ECO's run); with the decoder ports fenced the builder's own buffering has no long leaves to cross
 set cts_repair_clock_nets 0
 
-# detailed route: one round of antenna repair on the routed wires, and a second route where diodes went in;
-# FLOW_DRT_ANTENNA_REPAIR=0 leaves the round out of a route that the ECO stage routes again with its own round
-set drt_antenna_repair [expr {[info exists ::env(FLOW_DRT_ANTENNA_REPAIR)] ? $::env(FLOW_DRT_ANTENNA_REPAIR) : 1}]
+# detailed route: one round of antenna repair on the routed wires, and a second route where diodes went in
+set drt_antenna_repair 1
 
 # ECO: slew and capacitance repair on the routed wires before setup repair in the functional pass
 set eco_repair_design 1
