@@ -29,9 +29,20 @@ same figures (`runs/signoff_bdf_group_7.rst`), and the top's seventh pass,
 with its clock trees balanced again on the global routes, is not signed
 off: setup -1.580 ns and hold -0.581 ns (`runs/signoff_bdf_top_7.rst`). It
 is not the release database, since it routed with 126 violations and its
-hold is worse. The table gives each figure with the run that made
-it, each recorded in `runs/`; it was brought up to date at commit ed53a41,
-and the seventh pass's figures are in its record.
+hold is worse. At commit 9e298ab the partition was rebuilt in an empty
+build folder and signed off again with the same figures
+(`runs/signoff_bdf_group_8.rst`). The top's eighth pass ran the ECO on the
+routed wires without clock repeaters; its full reroute took setup at the
+flow's extraction from -1.365 to -7.496 ns, so the build leaves the ECO out
+again (`runs/signoff_bdf_top_8.rst`). The same pass found the main cause of
+the top's 1.6 ns gap between the global-route estimate and sign-off: the
+platform's Metal5 capacitance is half of what extraction gives. Capacitance
+per layer fitted to the top's extraction is in the kit since commit 23c826d;
+no level has been routed or signed off with it yet, so a clean `make
+signoff` at the head of main rebuilds the partition on estimates that its
+signed-off build did not use. The table gives each figure with the run that
+made it, each recorded in `runs/`; it was brought up to date at commit
+ed53a41, and the seventh and eighth passes' figures are in their records.
 Figures marked as estimates rest on placement or global-route parasitics.
 
 ## Targets and results
@@ -97,9 +108,17 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 - The seventh pass balanced the top's trees on the global routes (sinks
   4.55 to 5.43 ns there), which cut setup to -1.580 ns (229 endpoints) but
   not the crossbar's read-data registers' lateness: hold is -0.581 ns on the
-  same scan path. Next: give each bank's read-data clock gate its own
-  buffer on its side of the column, a register stage on the read tags
-  (case DV-1 of the review), and the ECO passes without clock changes.
+  same scan path. The eighth pass's ECO without clock changes made the
+  database worse (setup -7.496 ns after its full reroute).
+- The global-route estimate misses sign-off by about 1.6 ns on the top
+  because the platform's Metal5 capacitance (0.086 fF/um) is half the
+  extracted 0.187 fF/um, and Metal5 is the layer that crosses the bank
+  column. On the worst path the fitted values take the estimate from +0.479
+  to -0.678 ns against -1.594 ns extracted. Next: rebuild and sign off the
+  partition on the fitted values, then a full top pass on them, judged at
+  global route; the read-data and address multiplexers' long nets across the
+  column are driven by small gates, which the placement repairs must buffer
+  once the estimate sees their length.
 
 ## Using the repository
 
@@ -129,7 +148,9 @@ The project's own measurements of a built design are
 flat timing in both modes at every corner) and `measure-bad`, which shows
 each of them failing on a broken input. The flow writes a SPEF for each
 corner from one extraction, scaled as sign-off scales it, so the
-flat run's typical corner now has its own extraction.
+flat run's typical corner now has its own extraction. The estimates' wire
+capacitance per layer comes from `scripts/fit_layer_rc.py`, run on a routed
+level's DEF and nominal SPEF.
 `make views` writes the hand-off views of both levels from their routed
 databases into `build/handoff/` and reads each set back against its
 database (Integration, Hand-off views); `make views-bad` shows the read-back
