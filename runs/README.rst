@@ -342,6 +342,26 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0
      - 411,477
      - signoff_bdf_group_8.rst
+   * - eco-8
+     - bdf_top
+     - eighth pass (flow of dd6db12): route stage capped at pass 3, ECO in scan shift and the functional mode without clock repeaters, its full route capped at pass 5; final, no sign-off run
+     - -1.365 before the ECO, -7.496 after it (clk_core, flow's extraction)
+     - -1,732.1 after the ECO
+     - -0.322 ns fast after the ECO (flow's extraction)
+     - 0
+     - 331 (router)
+     - 1,176,230
+     - signoff_bdf_top_8.rst
+   * - tree-8f
+     - bdf_top
+     - wire capacitance fitted to the extraction (23c826d), synthesis to global route in a separate build; judged at the tree and global route
+     - -0.018 at placement, -0.26 after the tree (clk_core, estimate)
+     - -1.56 after the tree
+     - -
+     - 14 edges after the first global route
+     - -
+     - -
+     - signoff_bdf_top_8.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
