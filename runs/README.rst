@@ -344,7 +344,7 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - signoff_bdf_group_8.rst
    * - eco-8
      - bdf_top
-     - eighth pass (flow of dd6db12): route stage capped at pass 3, ECO in scan shift and the functional mode without clock repeaters, its full route capped at pass 5; final, no sign-off run
+     - eighth pass (flow of 9e298ab, ECO of dd6db12): route stage capped at pass 3, ECO in scan shift and the functional mode without clock repeaters, its full route capped at pass 5; final, no sign-off run
      - -1.365 before the ECO, -7.496 after it (clk_core, flow's extraction)
      - -1,732.1 after the ECO
      - -0.322 ns fast after the ECO (flow's extraction)

@@ -3,8 +3,10 @@ Eighth top pass: ECO on the routed wires, and the cause of the estimate's gap
 
 The partition was rebuilt in an empty build folder at commit 9e298ab and
 signed off again (signoff_bdf_group_8.rst). The top was built from synthesis
-by the flow of commit dd6db12. Up to global route the flow is the seventh
-pass's, and it repeated that pass's figures at global route (setup 0.000 ns,
+to its route stage by the flow of commit 9e298ab, its ECO by that of dd6db12
+and its final stage by that of 23c826d, whose fitted capacitance changes only
+the estimates, which the final stage does not use. Up to global route the
+flow is the seventh pass's, and it repeated that pass's figures at global route (setup 0.000 ns,
 hold -0.063 ns, estimate). The route stage stopped after pass 3 with 907
 router violations and no antenna round, since the ECO stage now routes the
 top again. The ECO's passes ran for the first time without clock repeaters
