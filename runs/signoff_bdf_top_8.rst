@@ -112,9 +112,13 @@ seen on the true capacitance, now shows the spread that only the routed
 extraction showed before: its latest registers come 1.23 ns after its
 earliest, against 0.79 ns on the platform's values, so the tree's balance
 must now be judged at this stage.
-The global-route stage of this build, with its clock balance on the routes
-and its repairs, had not ended when the run was stopped, 95 minutes in and
-beside the ECO's route, so its timing is not recorded here.
+The global-route stage of this build did not reach its timing read. After
+the first route, which left 14 congested edges, its antenna round put in 392
+diodes, and the incremental reroute that followed had not ended 50 minutes
+later, when the run was stopped at 106 minutes. An incremental reroute on
+edges left congested spends its passes again, as on the fifth pass; the next
+build needs the first route free of congestion before the repairs, which
+the extra buffers of the fitted estimate made harder.
 
 The ECO on the routed wires
 ---------------------------
