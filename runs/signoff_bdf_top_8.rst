@@ -114,8 +114,8 @@ earliest, against 0.79 ns on the platform's values, so the tree's balance
 must now be judged at this stage.
 The global-route stage of this build did not reach its timing read. After
 the first route, which left 14 congested edges, its antenna round put in 392
-diodes, and the incremental reroute that followed had not ended 50 minutes
-later, when the run was stopped at 106 minutes. An incremental reroute on
+diodes, and the incremental reroute that followed had not ended about 45 minutes
+later, when the run was stopped, 104 minutes into the stage. An incremental reroute on
 edges left congested spends its passes again, as on the fifth pass; the next
 build needs the first route free of congestion before the repairs, which
 the extra buffers of the fitted estimate made harder.
