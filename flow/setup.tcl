@@ -27,9 +27,18 @@ proc fitted_capacitance {line capacitance} {
   }
   return $capacitance
 }
+# Where the kit sets wire_resistance, it replaces the platform's placement-estimate resistance likewise.
+proc fitted_resistance {line} {
+  if {[regexp {^(set_wire_rc -(signal|clock) -resistance )(\S+)(.*)$} $line -> head kind resistance tail] &&
+      [info exists ::wire_resistance]} {
+    return $head[dict get $::wire_resistance $kind]$tail
+  }
+  return $line
+}
 foreach rc_corner $corners {
   set rc_scope [expr {[llength $corners] > 1 ? [list -corner $rc_corner] : {}}]
   foreach line $rc_lines {
+    set line [fitted_resistance $line]
     if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )([0-9.eE+-]+)(.*)$} $line -> head capacitance tail]} {
       set capacitance [fitted_capacitance $line $capacitance]
       eval $head[expr {$capacitance * $rc_capacitance_scale($rc_corner)}]$tail $rc_scope

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-"""Fit each routing layer's wire capacitance per micron to a routed level's extraction.
+"""Fit each routing layer's wire capacitance and resistance per micron to a routed level's extraction.
 
 usage: fit_layer_rc.py ROUTED.def NOMINAL.spef
 
 The DEF gives every net's routed length on each layer and the SPEF its total wire
-capacitance; a least-squares fit over all nets gives the capacitance per micron of
-each layer. The output is the Tcl settings of flow/config/kit.tcl (layer_capacitance,
-and wire_capacitance for the placement estimate, weighted by the layers' share of the
-level's signal and clock wire).
+capacitance and the sum of its resistors; a least-squares fit over all nets gives the
+capacitance and resistance per micron of each layer (the resistance takes the vias in
+with the wire). The output is the Tcl settings of flow/config/kit.tcl: layer_capacitance,
+and wire_capacitance and wire_resistance for the placement estimate, weighted by the
+layers' share of the level's signal and clock wire. The layers' resistance is printed as
+a comment only, since the routes' estimates count their vias apart.
 """
 import re
 import sys
@@ -72,14 +74,18 @@ def routed_lengths(path):
     return lengths, use
 
 
-def wire_capacitance(path):
+def wire_parasitics(path):
     names = {}
     totals = {}
+    resistance = {}
     in_map = False
+    in_res = None
     with open(path) as spef:
         for line in spef:
             if line.startswith("*C_UNIT") and line.split()[1:] != ["1", "PF"]:
                 sys.exit(f"fit_layer_rc: {path} is not a nominal extraction in pF ({line.strip()})")
+            if line.startswith("*R_UNIT") and line.split()[1:] != ["1", "OHM"]:
+                sys.exit(f"fit_layer_rc: {path} does not give resistance in ohms ({line.strip()})")
             if line.startswith("*NAME_MAP"):
                 in_map = True
                 continue
@@ -92,40 +98,69 @@ def wire_capacitance(path):
                     in_map = False
             if line.startswith("*D_NET"):
                 fields = line.split()
-                totals[names.get(fields[1], fields[1])] = float(fields[2])
+                net = names.get(fields[1], fields[1])
+                totals[net] = float(fields[2])
+                resistance[net] = 0.0
+                in_res = None
+            elif line.startswith("*RES"):
+                in_res = net
+            elif line.startswith("*"):
+                in_res = None
+            elif in_res is not None and line.strip():
+                fields = line.split()
+                if len(fields) != 4:
+                    sys.exit(f"fit_layer_rc: unparsed resistor line in {path}: {line.strip()}")
+                resistance[in_res] += float(fields[3])
     if not totals:
         sys.exit(f"fit_layer_rc: no nets in {path}")
-    return totals
+    if not any(resistance.values()):
+        sys.exit(f"fit_layer_rc: no resistors in {path}")
+    return totals, resistance
+
+
+def fit_per_layer(rows, values, what):
+    fit, *_ = np.linalg.lstsq(rows, values, rcond=None)
+    if np.any(fit <= 0):
+        sys.exit(f"fit_layer_rc: a layer fitted to no {what}: {dict(zip(LAYERS, fit))}")
+    return fit
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     lengths, use = routed_lengths(sys.argv[1])
-    totals = wire_capacitance(sys.argv[2])
+    totals, resistance = wire_parasitics(sys.argv[2])
 
     names = [name for name in lengths if name in totals]
     if len(names) < 0.9 * len(lengths):
         sys.exit(f"fit_layer_rc: only {len(names)} of {len(lengths)} routed nets found in the SPEF")
     rows = np.array([[lengths[name].get(layer, 0.0) for layer in LAYERS] for name in names])
     capacitance = np.array([totals[name] for name in names])
-    fit, *_ = np.linalg.lstsq(rows, capacitance, rcond=None)
-    if np.any(fit <= 0):
-        sys.exit(f"fit_layer_rc: a layer fitted to no capacitance: {dict(zip(LAYERS, fit))}")
+    ohms = np.array([resistance[name] for name in names])
+    fit = fit_per_layer(rows, capacitance, "capacitance")
+    # kilo-ohms per micron, as set_layer_rc takes them
+    fit_r = fit_per_layer(rows, ohms, "resistance") / 1000.0
     large = capacitance > 0.05
     error = np.median(np.abs(rows[large] @ fit - capacitance[large]) / capacitance[large])
+    long_nets = rows.sum(axis=1) > 500.0
+    error_r = np.median(np.abs(rows[long_nets] @ fit_r * 1000.0 - ohms[long_nets]) / ohms[long_nets])
 
     share = {}
+    share_r = {}
     for kind in ("SIGNAL", "CLOCK"):
         length = np.zeros(len(LAYERS))
         for name in names:
             if use[name] == kind:
                 length += [lengths[name].get(layer, 0.0) for layer in LAYERS]
         share[kind] = float(length @ fit / length.sum())
+        share_r[kind] = float(length @ fit_r / length.sum())
 
-    print(f"# {len(names)} nets, median error {100 * error:.1f}% on the {int(large.sum())} nets over 50 fF")
+    print(f"# {len(names)} nets, median error {100 * error:.1f}% on the {int(large.sum())} nets over 50 fF, "
+          f"resistance {100 * error_r:.1f}% on the {int(long_nets.sum())} nets over 500 um")
     print("set layer_capacitance {" + " ".join(f"{layer} {value:.4e}" for layer, value in zip(LAYERS, fit)) + "}")
     print(f"set wire_capacitance {{signal {share['SIGNAL']:.4e} clock {share['CLOCK']:.4e}}}")
+    print("# layer resistance with vias: " + " ".join(f"{layer} {value:.4e}" for layer, value in zip(LAYERS, fit_r)))
+    print(f"set wire_resistance {{signal {share_r['SIGNAL']:.4e} clock {share_r['CLOCK']:.4e}}}")
 
 
 if __name__ == "__main__":

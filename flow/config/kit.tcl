@@ -49,5 +49,10 @@ array set rc_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # nets mostly on Metal5 came out 1.76 times their estimate once routed, and clock wires 1.29 times.
 set layer_capacitance {Metal2 1.4559e-04 Metal3 1.8049e-04 Metal4 2.0351e-04 Metal5 1.8655e-04 TopMetal1 1.4117e-04}
 set wire_capacitance {signal 1.8027e-04 clock 1.8459e-04}
+# Wire resistance per micron for the placement estimate, from the same fit (median error 19.4% on the 3,102 nets
+# over 500 um, vias counted in). The platform's 2.49 ohm/um for clock wires is Metal2's, while the top's clock
+# nets run on Metal4 and above: the tree stage read 1.27 ns on one 2.2 mm trunk wire and balanced the rest of the
+# tree to it.
+set wire_resistance {signal 1.2881e-03 clock 1.2202e-03}
 set klayout_tech $platform_dir/sg13g2.lyt
 set stdcell_gds $platform_dir/gds/sg13g2_stdcell.gds
