@@ -39,7 +39,11 @@ set image_density_map 1
 # middle pair's channel, where the crossbar's read data turns into the channel.
 # On the sixth partition's taller stack, with Metal3 at 0.3, 4 edges on Metal5 stayed over after 50 passes, and
 # congested edges carried into the repairs stopped the stage; Metal3 at 0.2 gives the horizontal layers more room.
-set grt_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+# With the fitted wire capacitance (kit settings) placement buffered more long nets, and the first global route
+# ended its 50 passes with 14 vertical edges one track over (43 on Metal4), in one row of the strip between the
+# third partition and bank 4, while Metal2 stood at 41% of its derated tracks: Metal2 at 0.55 gives each
+# vertical edge one more Metal2 track than 0.65.
+set grt_adjustments {Metal2 0.55 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
 # global route: clock nets on Metal4 to TopMetal1. On Metal2 upwards, the fifth pass's tree, balanced at the
 # placement estimate (registers 4.07 to 4.72 ns), came out 0.29 ns later at the median and up to 1.52 ns later on
@@ -72,9 +76,12 @@ set sram_lead_buffers 1
 set grt_repair_margin 20
 set grt_antenna_margin 20
 
-# clock tree: no repeaters on long clock wires after the tree is built, since they unbalanced it (skew 1.847 ns
-# on the ECO's run); with the decoder ports fenced the builder's own buffering has no long leaves to cross
-set cts_repair_clock_nets 0
+# clock tree: repeaters on long clock wires in the tree stage, ahead of the split and balance steps that even
+# them out. The builder left 44 clock nets over 800 um of half perimeter on the fitted-capacitance build, up to
+# 2.2 mm from a level buffer at the column's west edge to leaves at the decoder ports, and the registers below
+# them were the latest of the tree. No clock net changes after the tree stage: repeaters added by the ECO
+# unbalanced the tree (skew 1.847 ns on that run).
+set cts_repair_clock_nets 1
 
 # detailed route: one round of antenna repair on the routed wires, and a second route where diodes went in
 set drt_antenna_repair 1
