@@ -274,31 +274,38 @@ if {$reroute} {
     }
   }
 }
-if {$full_route} {
-  # As in the global-route stage, a few congested edges are left to the detailed router, which clears them. The
-  # route starts here from a routed placement with the passes' cells legalized among the rest and no room to
-  # spread: the top's ECO on the sixth pass ended its 50 passes with 24 edges over (13 on Metal4) out of
-  # 4.2 million, and stopped on GRT-0116 without this. Over 50 stop the pass.
-  file delete -force $out/reports/eco_congestion.rpt
-  global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt -verbose \
-    -allow_congestion
+# Congested edges left by the route below are counted from its report: a few are left to the detailed router,
+# which clears them, and over 50 stop the pass.
+proc eco_congestion {report} {
   set overflows 0
-  if {[file exists $out/reports/eco_congestion.rpt]} {
-    set report [open $out/reports/eco_congestion.rpt]
-    while {[gets $report line] >= 0} {
+  if {[file exists $report]} {
+    set file [open $report]
+    while {[gets $file line] >= 0} {
       if {[string match "violation type:*" $line]} {
         incr overflows
       }
     }
-    close $report
+    close $file
   }
   puts "eco: $overflows congested edges after global routing, 50 allowed"
   if {$overflows > 50} {
     error "eco: $overflows congested edges, more than the 50 the detailed router is left"
   }
-} else {
-  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
 }
+file delete -force $out/reports/eco_congestion.rpt
+if {$full_route} {
+  # As in the global-route stage, a few congested edges are left to the detailed router. The route starts here
+  # from a routed placement with the passes' cells legalized among the rest and no room to spread: the top's ECO
+  # on the sixth pass ended its 50 passes with 24 edges over (13 on Metal4) out of 4.2 million, and stopped on
+  # GRT-0116 without this.
+  global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt -verbose \
+    -allow_congestion
+} else {
+  # The partition's functional pass on the fitted estimates (commit e47b9b0) stopped on GRT-0116 here, after
+  # 18 hold buffers, in an incremental route from the routed wires' guides.
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
+}
+eco_congestion $out/reports/eco_congestion.rpt
 puts "eco: [llength $added] cells added, [llength $moved] moved, [dict size $touched] nets changed"
 # diodes on the new guides before routing, with a margin, since the router's layers can differ from the
 # guides' (the partition's first routes left one and two nets over the antenna ratio without it)
