@@ -125,6 +125,10 @@ eco_env = $(call env,$(1)) FLOW_CORNERS="slow typ fast" FLOW_ECO_SDC=constraints
 
 # The ECO's passes at each level: scan shift, then the functional mode.
 ECO_PASSES_bdf_group := shift func
+# The partition's ECO routes end with a round of diodes on the routed wires and a second route where they went
+# in: built on the fitted estimates (commit e47b9b0), its functional pass's route left three nets over the
+# antenna ratio (201.9, 200.3 and 245.2 against 200), which sign-off failed.
+ECO_ANTENNA_bdf_group := 1
 # The top goes to sign-off as routed. Both ECO runs on the top gave a worse database than the route alone: the
 # first (runs/eco_bdf_top_1.rst) with clock repeaters, sign-off setup -3.900 ns against -2.300; the eighth pass's
 # without them (runs/signoff_bdf_top_8.rst), setup -7.496 ns at the flow's extraction against -1.365 ns before

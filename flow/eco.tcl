@@ -303,9 +303,14 @@ if {$full_route} {
 } else {
   # The partition's functional pass on the fitted estimates (commit e47b9b0) stopped on GRT-0116 here, after
   # 18 hold buffers, in an incremental route from the routed wires' guides.
-  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
+  # The router writes no congestion report in this mode (GRT-0115 in the log says that edges were left), so no
+  # count is given here; the detailed route's own violation count shows what it could not clear.
+  global_route -end_incremental -allow_congestion
+  puts "eco: incremental global route: congested edges, if any, are left to the detailed router (not counted)"
 }
-eco_congestion $out/reports/eco_congestion.rpt
+if {$full_route} {
+  eco_congestion $out/reports/eco_congestion.rpt
+}
 puts "eco: [llength $added] cells added, [llength $moved] moved, [dict size $touched] nets changed"
 # diodes on the new guides before routing, with a margin, since the router's layers can differ from the
 # guides' (the partition's first routes left one and two nets over the antenna ratio without it)
