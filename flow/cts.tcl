@@ -62,6 +62,7 @@ if {[info exists cts_split_span] && $cts_split_span ne ""} {
   set span_dbu [expr {$cts_split_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set split_count 0
   set split_nets 0
+  set far_leaves 0
   for {set round 0} {$round < 4} {incr round} {
     set candidates {}
     foreach net [[ord::get_db_block] getNets] {
@@ -91,6 +92,26 @@ if {[info exists cts_split_span] && $cts_split_span ne ""} {
       set groups [split_groups $loads [expr {$leaf ? $span_dbu : ""}] $split_fanout]
       if {[llength $groups] > 1} {
         lappend candidates [list $net $groups]
+      } elseif {$leaf && $round == 0} {
+        # A leaf whose loads lie together but over the span from their driver gets a buffer among them, so that
+        # the long wire has one load. On the top's ninth pass a balance buffer in the channel between banks 2
+        # and 3 drove seven of decoder port 0's registers 860 um away across the column's edge: routed round the
+        # banks, that net read 0.658 pF and 1.94 ns of slew at the fast corner, and its registers missed hold by
+        # 0.76 ns at global route.
+        set driver_box [$driver getBBox]
+        set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+        set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+          set sum_x [expr {$sum_x + [lindex $load 1]}]
+          set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set reach [expr {abs($sum_x / [llength $loads] - $driver_x) + abs($sum_y / [llength $loads] - $driver_y)}]
+        if {$reach > $span_dbu} {
+          lappend candidates [list $net $groups]
+          incr far_leaves
+        }
       }
     }
     if {![llength $candidates]} {
@@ -128,7 +149,7 @@ if {[info exists cts_split_span] && $cts_split_span ne ""} {
     }
     puts "cts: split round $round, [llength $candidates] clock nets, $split_count buffers so far"
   }
-  puts "cts: $split_nets clock nets split, $split_count buffers"
+  puts "cts: $split_nets clock nets split, $split_count buffers ($far_leaves leaves buffered among their loads)"
   detailed_placement
 }
 global_connect
