@@ -76,12 +76,11 @@ set sram_lead_buffers 1
 set grt_repair_margin 20
 set grt_antenna_margin 20
 
-# clock tree: repeaters on long clock wires in the tree stage, ahead of the split and balance steps that even
-# them out. The builder left 44 clock nets over 800 um of half perimeter on the fitted-capacitance build, up to
-# 2.2 mm from a level buffer at the column's west edge to leaves at the decoder ports, and the registers below
-# them were the latest of the tree. No clock net changes after the tree stage: repeaters added by the ECO
-# unbalanced the tree (skew 1.847 ns on that run).
-set cts_repair_clock_nets 1
+# clock tree: no repair_clock_nets in the tree stage. On the ninth pass it ran with a maximum wire length of
+# 1,737 um and added no repeater, while 37 clock nets over 800 um of half perimeter were left (up to 2.2 mm); the
+# split step's buffer among a far leaf's loads (flow/cts.tcl) serves those instead. No clock net changes after
+# the tree stage: repeaters added by the ECO unbalanced the tree (skew 1.847 ns on that run).
+set cts_repair_clock_nets 0
 
 # detailed route: one round of antenna repair on the routed wires, and a second route where diodes went in
 set drt_antenna_repair 1
