@@ -366,3 +366,13 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
 of commit 3210709, built by the flow of commit 3604894.
+   * - grt-9
+     - bdf_top
+     - ninth pass (34c66e1): wire capacitance and resistance fitted to the extraction, Metal2 adjustment 0.55; judged at global route, not routed
+     - +0.011 at placement, -0.01 after the tree, -0.552 at global route (clk_core, estimate)
+     - -1.722 at global route
+     - -0.759 ns fast at global route (estimate)
+     - 0
+     - -
+     - 1,089,086 after the tree
+     - grt_bdf_top_9.rst
