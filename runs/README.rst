@@ -362,10 +362,6 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - -
      - -
      - signoff_bdf_top_8.rst
-
-Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
-still changing; run 5 is on the RTL of commit 4e194db with the regrant case
-of commit 3210709, built by the flow of commit 3604894.
    * - grt-9
      - bdf_top
      - ninth pass (34c66e1): wire capacitance and resistance fitted to the extraction, Metal2 adjustment 0.55; judged at global route, not routed
@@ -376,3 +372,7 @@ of commit 3210709, built by the flow of commit 3604894.
      - -
      - 1,089,086 after the tree
      - grt_bdf_top_9.rst
+
+Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
+still changing; run 5 is on the RTL of commit 4e194db with the regrant case
+of commit 3210709, built by the flow of commit 3604894.
