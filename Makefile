@@ -129,6 +129,10 @@ ECO_PASSES_bdf_group := shift func
 # in: built on the fitted estimates (commit e47b9b0), its functional pass's route left three nets over the
 # antenna ratio (201.9, 200.3 and 245.2 against 200), which sign-off failed.
 ECO_ANTENNA_bdf_group := 1
+# and route the partition once, from a fresh global route: with the antenna round on, the functional pass's
+# incremental global route left congestion that the round's reroute then marked on the guides, and the
+# detailed router refused them (DRT-0352)
+ECO_ONE_ROUTE_bdf_group := 1
 # The top goes to sign-off as routed. Both ECO runs on the top gave a worse database than the route alone: the
 # first (runs/eco_bdf_top_1.rst) with clock repeaters, sign-off setup -3.900 ns against -2.300; the eighth pass's
 # without them (runs/signoff_bdf_top_8.rst), setup -7.496 ns at the flow's extraction against -1.365 ns before
