@@ -372,6 +372,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - -
      - 1,089,086 after the tree
      - grt_bdf_top_9.rst
+   * - grt-10
+     - bdf_top
+     - tenth pass: the ninth's placement (7ae3dc9), tree and global route of 14916bc (far leaves buffered among their loads) in a separate build; judged at global route, not routed
+     - -0.05 after the tree, -0.201 at global route (clk_core, estimate)
+     - -0.235 at global route
+     - -0.163 ns fast at global route (estimate)
+     - 0
+     - -
+     - 1,088,435 after the tree
+     - grt_bdf_top_10.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
