@@ -362,6 +362,26 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - -
      - -
      - signoff_bdf_top_8.rst
+   * - signoff-9
+     - bdf_group
+     - rebuilt on the fitted estimates (34c66e1); SIGNOFF FAIL: antenna (3 nets after the ECO's route) and record (power moved)
+     - +0.655 (sign-off)
+     - 0
+     - +0.074 ns (sign-off)
+     - 0
+     - 0
+     - 413,470
+     - signoff_bdf_group_9.rst
+   * - signoff-10
+     - bdf_group
+     - ECO routed once from a fresh global route with an antenna round (022d2ee); SIGNOFF PASS, figures recorded
+     - +0.818 (sign-off)
+     - 0
+     - +0.075 ns (sign-off)
+     - 0
+     - 0
+     - 413,485
+     - signoff_bdf_group_10.rst
    * - grt-9
      - bdf_top
      - ninth pass (34c66e1): wire capacitance and resistance fitted to the extraction, Metal2 adjustment 0.55; judged at global route, not routed

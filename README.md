@@ -14,53 +14,43 @@ Configuration is AHB-Lite on `hclk`.
 
 **Release 1.0** (tag `v1.0`) goes out from the best routed databases, and
 **the top is not signed off**. The partition `bdf_group` is **signed off**:
-its sixth whole run of the `signoff` command, at the 56% outline with both
-clock trees at one insertion, ended SIGNOFF PASS (`runs/signoff_bdf_group_6.rst`),
-and so did its release run (`runs/release_bdf_group.rst`, `signoff run
---release`), on the build of the flow of commit b221ea2 with the RTL frozen
-at commit e2b072c. The top `bdf_top` ended its sixth pass (flow of commit
-ecebc24) with SIGNOFF FAIL: its detailed route left 31 violations (shorts in
-LVS, three TopMetal1 spacing items in drc), and setup, hold, slew, clock slew
-and antenna are open (`runs/signoff_bdf_top_6.rst`). Every miss is in
-`signoff/pending` with its figure and cause. The release record is
-`runs/release_1_0.rst`. The steps of `make signoff` were then run from a
-clean checkout of commit 0ed7421: the partition signed off again with the
-same figures (`runs/signoff_bdf_group_7.rst`), and the top's seventh pass,
-with its clock trees balanced again on the global routes, is not signed
-off: setup -1.580 ns and hold -0.581 ns (`runs/signoff_bdf_top_7.rst`). It
-is not the release database, since it routed with 126 violations and its
-hold is worse. At commit 9e298ab the partition was rebuilt in an empty
-build folder and signed off again with the same figures
-(`runs/signoff_bdf_group_8.rst`). The top's eighth pass ran the ECO on the
-routed wires without clock repeaters; its full reroute took setup at the
-flow's extraction from -1.365 to -7.496 ns, so the build leaves the ECO out
-again (`runs/signoff_bdf_top_8.rst`). The same pass found the main cause of
-the top's 1.6 ns gap between the global-route estimate and sign-off: the
-platform's Metal5 capacitance is half of what extraction gives. Capacitance
-per layer fitted to the top's extraction is in the kit since commit 23c826d;
-no level has been routed or signed off with it yet, so a clean `make
-signoff` at the head of main rebuilds the partition on estimates that its
-signed-off build did not use. The table gives each figure with the run that
-made it, each recorded in `runs/`; it was brought up to date at commit
-ed53a41, and the seventh and eighth passes' figures are in their records.
-Figures marked as estimates rest on placement or global-route parasitics.
+rebuilt on wire estimates fitted to the top's extraction, by the flow of
+commit 022d2ee, its tenth whole run of the `signoff` command ended SIGNOFF
+PASS (`runs/signoff_bdf_group_10.rst`), and its figures are recorded in
+`runs/signoff.csv`. Release 1.0 carried its sixth build (flow of b221ea2,
+`runs/release_bdf_group.rst`); the RTL of both levels is that of commit
+e2b072c. The top's best routed database is still its sixth pass (flow of
+ecebc24), the release database, which ended SIGNOFF FAIL: 31 route
+violations (shorts in LVS, three TopMetal1 spacing items in drc), with
+setup, hold, slew, clock slew and antenna open (`runs/signoff_bdf_top_6.rst`,
+`runs/release_1_0.rst`). The seventh pass routed worse; the eighth found
+that the platform's wire estimates put Metal5 at half its extracted
+capacitance. With capacitance and resistance fitted to the extraction, the
+ninth and tenth passes were judged at global route and not routed: the
+tenth reached setup -0.201 ns and hold -0.163 ns there, on estimates, with
+no congested edge (`runs/grt_bdf_top_10.rst`). Every miss is in
+`signoff/pending` with its figure and cause. The table gives each figure
+with the run that made it, each recorded in `runs/`; the partition's column
+comes from its tenth build (commit 022d2ee) and the top's from its sixth
+pass. Figures marked as estimates rest on placement or global-route
+parasitics.
 
 ## Targets and results
 
 | Target | Required | Partition `bdf_group` | Top `bdf_top` |
 |---|---|---|---|
-| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.602 ns over all modes and corners (signoff-6) | -1.736 ns, 481 endpoints: a decoder port's read request through a bank arbiter to the bank's inputs (signoff-top-6, open) |
-| Hold at slow, typical and fast | slack >= 0 | +0.066 ns (signoff-6) | -0.518 ns slow, -0.478 ns typical, -0.438 ns fast, into the crossbar's late-clocked read-data registers; output hold -0.069 ns at fast (signoff-top-6, open) |
-| Hold-fixing cells | < 10% of std-cell area | 1.12%: 593 cells (crossing 0, macro pin 493, scan chain 10, other 90) (hold report) | 2.71%: 4,189 cells (crossing 29, macro pin 17, scan chain 424, other 3,719) (hold report) |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.05 ns, clk_dem 2.03 ns (measure, sixth build) | registers 4.28 to 6.08 ns, 6.08 ns through the hierarchy (measure, signoff-top-6 build, open) |
-| Skew within a domain | 0.6 ns | clk_core 0.20 ns, clk_dem 0.33 ns (measure, sixth build) | clk_core 1.80 ns, hclk 0.15 ns (measure, open) |
+| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | -1.736 ns, 481 endpoints: a decoder port's read request through a bank arbiter to the bank's inputs (signoff-top-6, open) |
+| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | -0.518 ns slow, -0.478 ns typical, -0.438 ns fast, into the crossbar's late-clocked read-data registers; output hold -0.069 ns at fast (signoff-top-6, open) |
+| Hold-fixing cells | < 10% of std-cell area | 1.26%: 663 cells (crossing 45, macro pin 503, scan chain 9, other 106) (hold report, tenth build) | 2.71%: 4,189 cells (crossing 29, macro pin 17, scan chain 424, other 3,719) (hold report) |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.08 ns, clk_dem 2.04 ns (measure, tenth build) | registers 4.28 to 6.08 ns, 6.08 ns through the hierarchy (measure, signoff-top-6 build, open) |
+| Skew within a domain | 0.6 ns | clk_core 0.22 ns, clk_dem 0.47 ns (measure, tenth build) | clk_core 1.80 ns, hclk 0.15 ns (measure, open) |
 | Flat timing across the hierarchy | slack >= 0 | - | func setup -1.736 ns, func hold -0.518 ns, shift hold -0.743 ns at slow (measure-flat, open) |
-| Partition outline | die 1,270,000 to 1,320,000 um2, 56%, 1.5:1 | 1,390.56 x 937.44 um, 1,303,567 um2, 55.9% after routing, 1.48:1 (signoff-6) | - |
+| Partition outline | die 1,270,000 to 1,320,000 um2, 56%, 1.5:1 | 1,390.56 x 937.44 um, 1,303,567 um2, 56.1% after routing, 1.48:1 (signoff-10, measure) | - |
 | Channels between partitions | <= 25 um | - | 19.74 to 20.16 um (measure) |
-| Static IR drop | 1.5% each level | pass (signoff-6) | pass (signoff-top-6) |
-| Clock slew at typical | 150 ps | pass (signoff-6) | 862 ps on 71 of 8,426 pins (signoff-top-6, open) |
-| Slew, capacitance, antenna | kit and SDC limits | pass; strict antenna script 0 items (sixth build) | 8 slew, 45 capacitance, 11 fanout pins; 25 antenna nets; strict antenna script 274 items (signoff-top-6, open) |
-| DRC and LVS | clean | clean (signoff-6, release) | 3 TM1.b items, 3 shorts (signoff-top-6, open) |
+| Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-6) |
+| Clock slew at typical | 150 ps | pass (signoff-10) | 862 ps on 71 of 8,426 pins (signoff-top-6, open) |
+| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (sixth build, not run on the tenth) | 8 slew, 45 capacitance, 11 fanout pins; 25 antenna nets; strict antenna script 274 items (signoff-top-6, open) |
+| DRC and LVS | clean | clean (signoff-10) | 3 TM1.b items, 3 shorts (signoff-top-6, open) |
 | Scan shift, four-state | every chain; no unknown control output | pass on the final netlists (scan-sim, fourstate) | 16 of 16 chains, 21,754 flops; FOURSTATE PASS (signoff-top-6 build) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
@@ -101,7 +91,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   size_limit_cells).
 - `make signoff` was not run from a clean checkout for this release; the
   release databases are the partition's sixth build and the top's sixth
-  pass, each from the commits named above. Its steps were run from a clean
+  pass, each from the commits named above. The partition's tenth build
+  (signoff-10) is newer than the release's and has not been through
+  `signoff run --release`. Its steps were run from a clean
   checkout of 0ed7421 afterwards (partition SIGNOFF PASS; on the top's
   seventh pass the sign-off run was stopped at landing, with slack,
   electrical, antenna and clocks open and routing, drc and lvs not ended).
@@ -110,15 +102,21 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   not the crossbar's read-data registers' lateness: hold is -0.581 ns on the
   same scan path. The eighth pass's ECO without clock changes made the
   database worse (setup -7.496 ns after its full reroute).
-- The global-route estimate misses sign-off by about 1.6 ns on the top
+- The global-route estimate missed sign-off by about 1.6 ns on the top
   because the platform's Metal5 capacitance (0.086 fF/um) is half the
-  extracted 0.187 fF/um, and Metal5 is the layer that crosses the bank
-  column. On the worst path the fitted values take the estimate from +0.479
-  to -0.678 ns against -1.594 ns extracted. Next: rebuild and sign off the
-  partition on the fitted values, then a full top pass on them, judged at
-  global route; the read-data and address multiplexers' long nets across the
-  column are driven by small gates, which the placement repairs must buffer
-  once the estimate sees their length.
+  extracted 0.187 fF/um, and Metal5 crosses the bank column; its clock wire
+  resistance (2.49 ohm/um, Metal2's) is twice the fitted 1.22. Both are
+  fitted to the extraction since commits 23c826d and e47b9b0. On them the
+  partition signed off again (signoff-10), and the top's tenth pass reached
+  setup -0.201 ns and hold -0.163 ns at global route
+  (`runs/grt_bdf_top_10.rst`), against -0.552 and -0.759 on the ninth. How
+  far the routed and extracted top lands from that estimate is not known:
+  neither pass was routed. Next: a full top pass from the head of main (its
+  tree and global route run again on the partition's tenth views), routed
+  and signed off, with the output budget of `dec_term` and the slot-read
+  select's placement buffers (a six-buffer chain of buf_1 and buf_2, ninth
+  pass) read first; the grt-stage balance moves the median sink from 5.14
+  to 5.55 ns, above the 5.1 ns insertion target.
 
 ## Using the repository
 
