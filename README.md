@@ -49,9 +49,9 @@ parasitics.
 | Channels between partitions | <= 25 um | - | 19.74 to 20.16 um (measure) |
 | Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-6) |
 | Clock slew at typical | 150 ps | pass (signoff-10) | 862 ps on 71 of 8,426 pins (signoff-top-6, open) |
-| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (sixth build, not run on the tenth) | 8 slew, 45 capacitance, 11 fanout pins; 25 antenna nets; strict antenna script 274 items (signoff-top-6, open) |
+| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | 8 slew, 45 capacitance, 11 fanout pins; 25 antenna nets; strict antenna script 274 items (signoff-top-6, open) |
 | DRC and LVS | clean | clean (signoff-10) | 3 TM1.b items, 3 shorts (signoff-top-6, open) |
-| Scan shift, four-state | every chain; no unknown control output | pass on the final netlists (scan-sim, fourstate) | 16 of 16 chains, 21,754 flops; FOURSTATE PASS (signoff-top-6 build) |
+| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the tenth build's final netlist with the top's stitched netlist of the tenth placement (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | 16 of 16 chains, 21,754 flops; FOURSTATE PASS (signoff-top-6 build) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
 | Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% by its own bench; coverage passes (release) | pass (signoff-top-6) |
