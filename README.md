@@ -68,7 +68,8 @@ scan chains with a shift simulation and a four-state simulation, passing on
 both final netlists; the partition at its outline, signed off and passing
 the release bars; the hand-off views of both levels and their read-back;
 the hold report by cause (both levels under 10%); CI (`make ci`, 8 passed, 0
-failed at commit d5826fb, again at 0ed7421, and at a03c2ea from a fresh clone).
+failed at commit d5826fb, again at 0ed7421, at a03c2ea, and at 18979ea from
+a fresh clone).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
