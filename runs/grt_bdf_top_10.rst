@@ -85,6 +85,14 @@ Hold, fast corner: ``g_port[0].u_port/segments[9]_reg`` to
 ``segments[22]_reg/SCD``, -0.163 ns (-0.759 ns on the ninth pass); both
 registers now hang on split buffers among their loads. The stage's hold
 repair added 14 buffers and stopped where setup was negative (RSZ-0064).
+Read on the stage's own guides, the registers lie between 5.179 and 5.738
+ns (1st and 99th percentile, median 5.594), and the latest are still seven
+of port 0's ``segments`` registers (bits 3, 4, 14 and 19 to 22) at 6.71 ns:
+they sit at the column's west edge, about 860 um from their port's load
+clock gate east of the column, and the single wire that now feeds their
+split buffer still crosses the column round the banks. Placing them with
+their port, or clocking them from a branch on their side of the column, is
+open.
 
 Not done
 --------

@@ -116,7 +116,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   tree and global route run again on the partition's tenth views), routed
   and signed off, with the output budget of `dec_term` and the slot-read
   select's placement buffers (a six-buffer chain of buf_1 and buf_2, ninth
-  pass) read first; the grt-stage balance moves the median sink from 5.14
+  pass) and seven of decoder port 0's `segments` registers, placed west of
+  the column 860 um from their port's load clock gate (6.71 ns at global
+  route against a median of 5.59, the worst hold) read first; the grt-stage balance moves the median sink from 5.14
   to 5.55 ns, above the 5.1 ns insertion target.
 
 ## Using the repository
