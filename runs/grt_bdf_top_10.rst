@@ -89,8 +89,10 @@ Read on the stage's own guides, the registers lie between 5.179 and 5.738
 ns (1st and 99th percentile, median 5.594), and the latest are still seven
 of port 0's ``segments`` registers (bits 3, 4, 14 and 19 to 22) at 6.71 ns:
 they sit at the column's west edge, about 860 um from their port's load
-clock gate east of the column, and the single wire that now feeds their
-split buffer still crosses the column round the banks. Placing them with
+clock gate east of the column. Their split buffer, at (1659.4, 1402.4) um,
+is fed from a balance buffer in the channel between banks 2 and 3, at
+(2099.0, 2252.9) um, by a three-pin net whose guides run about 4.4 mm round
+the banks; the load clock's upper levels all stand in that channel. Placing them with
 their port, or clocking them from a branch on their side of the column, is
 open.
 
