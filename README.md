@@ -150,8 +150,8 @@ flat timing in both modes at every corner) and `measure-bad`, which shows
 each of them failing on a broken input. The flow writes a SPEF for each
 corner from one extraction, scaled as sign-off scales it, so the
 flat run's typical corner now has its own extraction. The estimates' wire
-capacitance per layer comes from `scripts/fit_layer_rc.py`, run on a routed
-level's DEF and nominal SPEF.
+capacitance per layer and the placement estimate's wire resistance come from
+`scripts/fit_layer_rc.py`, run on a routed level's DEF and nominal SPEF.
 `make views` writes the hand-off views of both levels from their routed
 databases into `build/handoff/` and reads each set back against its
 database (Integration, Hand-off views); `make views-bad` shows the read-back
