@@ -21,6 +21,94 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins set aside"
 
+# A level may give a clock gate whose registers lie on both sides of a gap wider than cts_gate_clone_gap um
+# (across x: the top's bank column) a second gate with the same clock, enable and test enable for the side away
+# from it. On the top's tenth pass decoder port 0's load clock gate served 24 registers west of the bank column
+# and 29 east of it; the builder put the gate in the channel between banks 2 and 3, and the west registers came
+# 1.1 ns after the median sink at global route, the worst hold path. Each register keeps its gate's enable.
+if {[info exists cts_gate_clone_gap]} {
+  set clone_gap [ord::microns_to_dbu $cts_gate_clone_gap]
+  set clones 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_s?lgcp_\d+$} [$master getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set widest 0
+    set at 0
+    for {set i 1} {$i < [llength $loads]} {incr i} {
+      set gap [expr {[lindex $loads $i 1] - [lindex $loads [expr {$i - 1}] 1]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set at $i
+      }
+    }
+    if {$widest <= $clone_gap} {
+      continue
+    }
+    # the clone takes the side whose middle lies farther from the gate
+    set sides [list [lrange $loads 0 [expr {$at - 1}]] [lrange $loads $at end]]
+    set box [$inst getBBox]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far ""
+    set far_reach -1
+    foreach side $sides {
+      set sum_x 0
+      set sum_y 0
+      foreach load $side {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set mid_x [expr {$sum_x / [llength $side]}]
+      set mid_y [expr {$sum_y / [llength $side]}]
+      set reach [expr {abs($mid_x - $gate_x) + abs($mid_y - $gate_y)}]
+      if {$reach > $far_reach} {
+        set far_reach $reach
+        set far [list $side $mid_x $mid_y]
+      }
+    }
+    lassign $far side mid_x mid_y
+    set clone [odb::dbInst_create $block $master "[$inst getName]_clone"]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set clone_net [odb::dbNet_create $block "[$net getName]_clone"]
+    $clone_net setSigType [$net getSigType]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach load $side {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $mid_x $mid_y
+    $clone setPlacementStatus PLACED
+    puts [format "cts: %s cloned for %d of %d registers %.0f um away across a gap of %.0f um" [$inst getName] \
+      [llength $side] [llength $loads] [ord::dbu_to_microns $far_reach] [ord::dbu_to_microns $widest]]
+    incr clones
+  }
+  puts "cts: $clones clock gates cloned"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # the kit's fanout limit of 8 holds on the tree too
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \

@@ -77,6 +77,72 @@ if {[llength $fences]} {
   global_connect
 }
 
+# A level may put each register that drives an output port through buffers alone beside that port's pin, when
+# placement left it over io_register_reach um away. On the top's tenth pass the decoder ports' dec_term registers
+# stood beside the scheduler at the south edge, up to 1,900 um from their pins, and the output budget of 3.8 ns
+# failed at global route (-0.201 ns at dec_term[18], through 33 repeaters), while their inputs have a whole cycle.
+# The register and its buffers move inside the core edge at the pin's height; legalization spreads them.
+if {[info exists io_register_reach]} {
+  set reach [ord::microns_to_dbu $io_register_reach]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # walk back through buffers whose output feeds the chain alone
+    set chain {}
+    set register ""
+    while {1} {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads > ([llength $chain] ? 1 : 0) || [llength [$net getBTerms]] > ([llength $chain] ? 0 : 1)} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_s?df} $master]} {
+        set register $inst
+        break
+      }
+      if {![regexp {^sg13g2_buf_\d+$} $master]} {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {$register eq "" || [lsearch {FIRM LOCKED COVER} [$register getPlacementStatus]] >= 0} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$register getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+      continue
+    }
+    foreach inst [concat [list $register] $chain] {
+      set master [$inst getMaster]
+      set new_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set new_y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $new_x $new_y
+    }
+    incr moved
+  }
+  puts "gpl: $moved output registers moved beside their pins (over $io_register_reach um away)"
+}
+
 # ties and other one-pin loads cling to the macro pins inside the halo until they are legalized
 detailed_placement
 

@@ -101,3 +101,11 @@ set grt_clock_balance_percentile 99
 # global route: setup repair with a margin of 0.3 ns, since the sixth pass read -0.443 ns here and -1.736 ns
 # routed and extracted
 set grt_setup_margin 0.3
+
+# global placement: each register that drives an output port through buffers alone goes beside the port's pin
+# when placed over 200 um away (flow/gpl.tcl); the tenth pass's dec_term registers stood up to 1,900 um off
+set io_register_reach 200
+
+# clock tree: a clock gate whose registers lie on both sides of a gap over 400 um (the bank column) gets a
+# clone for the far side (flow/cts.tcl); the tenth pass's port 0 load clock served both sides from the column
+set cts_gate_clone_gap 400
