@@ -133,14 +133,15 @@ ECO_ANTENNA_bdf_group := 1
 # incremental global route left congestion that the round's reroute then marked on the guides, and the
 # detailed router refused them (DRT-0352)
 ECO_ONE_ROUTE_bdf_group := 1
-# The top goes to sign-off as routed. Both ECO runs on the top gave a worse database than the route alone: the
-# first (runs/eco_bdf_top_1.rst) with clock repeaters, sign-off setup -3.900 ns against -2.300; the eighth pass's
-# without them (runs/signoff_bdf_top_8.rst), setup -7.496 ns at the flow's extraction against -1.365 ns before
-# it, since the full route that follows the repairs gives the crossbar's long, weakly driven nets other wires
-# than those they were repaired on. `make ECO_PASSES_bdf_top="shift func" final-bdf_top` runs the passes, and
-# ECO_CLOCK_bdf_top="0.17 250" puts the clock repeaters back.
-ECO_PASSES_bdf_top :=
-ECO_ONE_ROUTE_bdf_top := 1
+# The top's ECO is the functional pass alone: its repairs on the routed wires, an incremental global route that
+# keeps the guides of every net it did not touch, and a detailed route from those guides under the route stage's
+# pass cap. Both earlier ECO runs on the top gave a worse database than the route alone: the first
+# (runs/eco_bdf_top_1.rst) with clock repeaters, sign-off setup -3.900 ns against -2.300; the eighth pass's
+# (runs/signoff_bdf_top_8.rst) routed the top again from a fresh global route (ECO_ONE_ROUTE), setup -7.496 ns at
+# the flow's extraction against -1.365 ns before it, since the crossbar's long, weakly driven nets got other wires
+# than those they were repaired on. `make ECO_PASSES_bdf_top= final-bdf_top` takes the route as it is.
+ECO_PASSES_bdf_top := func
+ECO_ONE_ROUTE_bdf_top :=
 # With ECO_CLOCK a level's first ECO pass puts repeaters on clock nets whose sinks see over SLEW ns of slew at
 # slow and lie over SPAN um from their driver (flow/clock_repeaters.tcl). The top's functional pass leaves
 # scan_en and test_mode free, as placement and the tree do, so that the scan enable's long nets get slew repair
@@ -161,7 +162,7 @@ eco_passes = $(if $(filter shift,$(ECO_PASSES_$(1))),\
   $(call eco_env,$(1),shift,5_route,5_3_eco_shift) $(call eco_first,$(1)) $(call eco_route,$(1),FLOW_ECO_ROUTE=0) $(OPENROAD) flow/eco.tcl && \
     $(call eco_env,$(1),func,5_3_eco_shift,5_3_eco) $(call eco_func,$(1)) $(call eco_route,$(1),FLOW_ECO_ROUTE_PENDING=1) $(OPENROAD) flow/eco.tcl,\
   $(if $(filter func,$(ECO_PASSES_$(1))),\
-    $(call eco_env,$(1),func,5_route,5_3_eco) $(call eco_first,$(1)) $(call eco_func,$(1)) $(OPENROAD) flow/eco.tcl,\
+    $(call eco_env,$(1),func,5_route,5_3_eco) $(call eco_first,$(1)) $(call eco_func,$(1)) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl,\
     cp build/$(1)/5_route.odb build/$(1)/5_3_eco.odb))
 
 eco-%: route-%
