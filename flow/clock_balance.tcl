@@ -66,7 +66,11 @@ proc route_balance {percentile cell} {
       }
     }
     set sorted [lsort -real $arrivals]
-    set target [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $percentile / 100.0))}]]
+    # The target is set once, from the first reading: recomputed each round, it rose with the sinks that the
+    # round's rerouted nets had made later (the eleventh pass's head build: 5.373, 5.993 and 6.131 ns).
+    if {$round == 0} {
+      set target [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $percentile / 100.0))}]]
+    }
     puts [format "grt: clock balance round %d on the routes, %d sinks from %.3f to %.3f ns, median %.3f, target %.3f ns" \
       $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]] $target]
     set added {}
@@ -74,13 +78,16 @@ proc route_balance {percentile cell} {
     global_route -start_incremental
     foreach net $nets {
       set before [expr {[dict exists $parent $net] ? [dict get $added [dict get $parent $net]] : 0.0}]
-      if {[dict get $latest $net] < 0.0} {
+      # A clock port's own net takes no buffers, so it adds no delay below it: counting the buffers it would
+      # have taken left the subtrees of hclk and clk_dem unbuffered, and the eleventh pass's hclk registers
+      # 0.45 ns before the clk_core registers (scan shift output hold -0.10 ns at ahb_hrdata).
+      if {[dict get $latest $net] < 0.0 || [lsearch -exact $roots $net] >= 0} {
         dict set added $net $before
         continue
       }
       set buffers [expr {min(20, int(($target - [dict get $latest $net] - $before) / $step))}]
       dict set added $net [expr {$before + max(0, $buffers) * $step}]
-      if {$buffers <= 0 || [lsearch -exact $roots $net] >= 0} {
+      if {$buffers <= 0} {
         continue
       }
       set sta_net [get_nets -quiet [$net getName]]
