@@ -52,9 +52,30 @@ The tool's lines::
     PASS  rtl          6 of 6 items passed, 3105 s
     PASS  mutants      2 of 2 items passed, 3388 s
 
-(The lines of the earlier checks, bench, coverage, structure, equiv and
-crossings, are in the run's log; the drc and antenna lines and the verdict
-follow below.)
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 189 s
+    PASS  bench        17 of 17 items passed, 213 s
+    PASS  crossings    4 of 4 items passed, 288 s
+    PASS  coverage     3 of 3 items passed, 292 s
+    OPEN  antenna      0 of 1 items passed, 594 s
+    OPEN  drc          3 of 4 items passed, 4859 s
+            fail rule/TM1.b: 3 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 um.' at (2038.64, 1715.73) in bdf_top, (2093.71, 2042.46) in bdf_top, (2187.98, 1772.61) in bdf_top
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bdf_group: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       13 of 17 items passed, 0 s
+    SIGNOFF FAIL bdf_top (not signed off): 22 passed; failed: clocks, levels, record; open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, faults
+
+The drc check took 81 minutes of the run. ``levels`` and the lvs item
+``inside/bdf_group`` failed because the build folder held the partition's
+signoff-10 run under another name than the partition's (the check reads
+``build/signoff/bdf_group``); the same GDS (sha256 0c2c5a02...) was signed
+off there. ``record`` fails since runs/signoff.csv still holds the sixth
+pass's top figures (setup -1.736 ns, power 113.04 mW, against -0.064 ns and
+36.894 mW here); it is not renewed from a run that is not signed off.
+runs/bdf_top_route.png is this pass's routed layout.
 
 What passed for the first time on the top
 ------------------------------------------

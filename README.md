@@ -12,49 +12,47 @@ Configuration is AHB-Lite on `hclk`.
 
 ![routed top level](runs/bdf_top_route.png)
 
-**Release 1.0** (tag `v1.0`) goes out from the best routed databases, and
-**the top is not signed off**. The partition `bdf_group` is **signed off**:
-rebuilt on wire estimates fitted to the top's extraction, by the flow of
-commit 022d2ee, its tenth whole run of the `signoff` command ended SIGNOFF
-PASS (`runs/signoff_bdf_group_10.rst`), and its figures are recorded in
-`runs/signoff.csv`. Release 1.0 carried its sixth build (flow of b221ea2,
-`runs/release_bdf_group.rst`); the RTL of both levels is that of commit
-e2b072c. The top's best routed database is still its sixth pass (flow of
-ecebc24), the release database, which ended SIGNOFF FAIL: 31 route
-violations (shorts in LVS, three TopMetal1 spacing items in drc), with
-setup, hold, slew, clock slew and antenna open (`runs/signoff_bdf_top_6.rst`,
-`runs/release_1_0.rst`). The seventh pass routed worse; the eighth found
-that the platform's wire estimates put Metal5 at half its extracted
-capacitance. With capacitance and resistance fitted to the extraction, the
-ninth and tenth passes were judged at global route and not routed: the
-tenth reached setup -0.201 ns and hold -0.163 ns there, on estimates, with
-no congested edge (`runs/grt_bdf_top_10.rst`). Every miss is in
+**Release 1.0** (tag `v1.0`) went out from the best routed databases of
+its day, and **the top is not signed off**. The partition `bdf_group` is
+**signed off**: rebuilt on wire estimates fitted to the top's extraction,
+by the flow of commit 022d2ee, its tenth whole run of the `signoff` command
+ended SIGNOFF PASS (`runs/signoff_bdf_group_10.rst`), and its figures are
+recorded in `runs/signoff.csv`. Release 1.0 carried its sixth build
+(`runs/release_bdf_group.rst`) and the top's sixth pass; the RTL of both
+levels is that of commit e2b072c. The top's best routed database is now its
+eleventh pass (flow of commit 9aad570, clock gates cloned across the bank
+column, `runs/signoff_bdf_top_11.rst`): sign-off passes clocks for the
+first time and finds no short, and what is open is small: setup -0.064 ns
+on 3 endpoints and hold -0.135 ns at fast, all at the bus interface's hclk
+registers, 4 TopMetal1 spacing items, 21 antenna nets and the slew and
+capacitance limits of 17 SRAM pins. The cause of the hclk misses, a fault
+in the global-route balance, is fixed in commit 04d2eef. Every miss is in
 `signoff/pending` with its figure and cause. The table gives each figure
 with the run that made it, each recorded in `runs/`; the partition's column
-comes from its tenth build (commit 022d2ee) and the top's from its sixth
-pass. Figures marked as estimates rest on placement or global-route
-parasitics.
+comes from its tenth build (commit 022d2ee) and the top's from its eleventh
+pass (commit 9aad570). Figures marked as estimates rest on placement or
+global-route parasitics.
 
 ## Targets and results
 
 | Target | Required | Partition `bdf_group` | Top `bdf_top` |
 |---|---|---|---|
-| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | -1.736 ns, 481 endpoints: a decoder port's read request through a bank arbiter to the bank's inputs (signoff-top-6, open) |
-| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | -0.518 ns slow, -0.478 ns typical, -0.438 ns fast, into the crossbar's late-clocked read-data registers; output hold -0.069 ns at fast (signoff-top-6, open) |
-| Hold-fixing cells | < 10% of std-cell area | 1.26%: 663 cells (crossing 45, macro pin 503, scan chain 9, other 106) (hold report, tenth build) | 2.71%: 4,189 cells (crossing 29, macro pin 17, scan chain 424, other 3,719) (hold report) |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.08 ns, clk_dem 2.04 ns (measure, tenth build) | registers 4.28 to 6.08 ns, 6.08 ns through the hierarchy (measure, signoff-top-6 build, open) |
-| Skew within a domain | 0.6 ns | clk_core 0.22 ns, clk_dem 0.47 ns (measure, tenth build) | clk_core 1.80 ns, hclk 0.15 ns (measure, open) |
-| Flat timing across the hierarchy | slack >= 0 | - | func setup -1.736 ns, func hold -0.518 ns, shift hold -0.743 ns at slow (measure-flat, open) |
+| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | -0.064 ns, 3 of 17,923 endpoints: a scan lockup latch into an hclk register's scan input (`u_ahb/bus_addr[3]_reg/SCD`) (signoff-top-11, open) |
+| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | met at slow; -0.046 ns typical, -0.135 ns fast (48 endpoints), from hclk registers to the burst time plan SRAM's data; output hold -0.087 ns at fast, -0.157 ns in scan shift (signoff-top-11, open) |
+| Hold-fixing cells | < 10% of std-cell area | 1.26%: 663 cells (crossing 45, macro pin 503, scan chain 9, other 106) (hold report, tenth build) | 1.21%: 1,922 cells (crossing 206, macro pin 0, scan chain 305, other 1,411) (measure, eleventh pass) |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.08 ns, clk_dem 2.04 ns (measure, tenth build) | clk_core 5.357 ns at the top's registers, hclk 4.675 ns; clk_dem 4.112 ns through the hierarchy (measure, eleventh pass, open) |
+| Skew within a domain | 0.6 ns | clk_core 0.22 ns, clk_dem 0.47 ns (measure, tenth build) | clk_core 0.408 ns, hclk 0.115 ns at the top; 0.752 ns through the hierarchy (measure, eleventh pass) |
+| Flat timing across the hierarchy | slack >= 0 | - | func setup -0.064 ns, func hold -0.135 ns at fast; shift hold -1.071 ns slow, -0.581 ns fast, partition clk_dem registers 1.2 ns before the top's (measure-flat, eleventh pass, open) |
 | Partition outline | die 1,270,000 to 1,320,000 um2, 56%, 1.5:1 | 1,390.56 x 937.44 um, 1,303,567 um2, 56.1% after routing, 1.48:1 (signoff-10, measure) | - |
 | Channels between partitions | <= 25 um | - | 19.74 to 20.16 um (measure) |
-| Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-6) |
-| Clock slew at typical | 150 ps | pass (signoff-10) | 862 ps on 71 of 8,426 pins (signoff-top-6, open) |
-| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | 8 slew, 45 capacitance, 11 fanout pins; 25 antenna nets; strict antenna script 274 items (signoff-top-6, open) |
-| DRC and LVS | clean | clean (signoff-10) | 3 TM1.b items, 3 shorts (signoff-top-6, open) |
-| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the tenth build's final netlist with the top's stitched netlist of the tenth placement (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | 16 of 16 chains, 21,754 flops; FOURSTATE PASS (signoff-top-6 build) |
+| Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-11) |
+| Clock slew at typical | 150 ps | pass (signoff-10) | pass (signoff-top-11) |
+| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | slew on 14 SRAM input pins (1.215 ns at slow against 0.595 at `u_bank4.u_macro/A_BIST_BM[16]`), capacitance on 3 SRAM outputs (70.3 fF against 64); 21 antenna nets (signoff-top-11, open) |
+| DRC and LVS | clean | clean (signoff-10) | 3 TM1.b items over the bank column (4 spacing items in routing); LVS without short or open (signoff-top-11, open) |
+| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the tenth build's final netlist with the top's stitched netlist of the tenth placement (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | 16 of 16 chains, 21,754 flops; FOURSTATE PASS (signoff-top-6 build; not run on the eleventh) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
-| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% by its own bench; coverage passes (release) | pass (signoff-top-6) |
+| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% by its own bench; coverage passes (release) | pass (signoff-top-11) |
 | Cells | 16,000 partition, 15,000 top own | 18,452 (19,325 with buffers and ties) | 36,138 own at PENDING_DEPTH 16 (synthesis, open) |
 | Hand-off views | read back within 0.15 ns | within 0.052 ns at every mode and corner | within 0.081 ns at every mode and corner (runs/views.rst) |
 
@@ -73,53 +71,36 @@ a fresh clone).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-- The top is not signed off. Its sixth pass routed with 31 violations left
-  after two capped detailed routes, among them 4 shorts, and misses setup
-  by 1.736 ns and hold by 0.518 ns. The setup miss is the request-to-grant
-  path from a decoder port through a bank arbiter to the bank's address and
-  data, about 9.5 ns of logic and wire in one 8.47 ns cycle. The hold misses
-  come from the clock tree: it is balanced at the placement estimate, and
-  the crossbar's read-data registers, whose gated clocks span the bank
-  column, come up to 1.8 ns later once routed (clk_core skew 1.80 ns,
-  insertion 6.08 ns). Next: balance the tree on global-route parasitics
-  (or buffer each bank's read-data gate on its own side of the column),
-  retime the arbiter's grant, and an ECO stage without clock changes for
-  the route's last violations and antennas.
-- Flat timing across the hierarchy fails with the top's misses.
+- The top is not signed off. Its eleventh pass (`runs/signoff_bdf_top_11.rst`)
+  misses setup by 0.064 ns and hold by 0.135 ns at fast, all at the bus
+  interface's hclk registers, whose clock the global-route balance left
+  0.45 ns early: it counted the buffers that a clock port's own net would
+  have taken, though such a net takes none. The same fault left the
+  partitions' clk_dem pins unbalanced, and flat hold in scan shift misses by
+  1.071 ns. Commit 04d2eef fixes the balance; the twelfth pass runs with it.
+- The route leaves 4 TopMetal1 spacing items over the bank column and 21
+  nets over the antenna ratio after one round of diodes; the SRAM inputs'
+  own slew limits (BIST and bit-mask pins of bank 4 and others) and three
+  SRAM outputs' capacitance limit are missed. A rip-up and incremental
+  detailed route of the two nets of the router's own item ended with 3
+  items (scratch run, not a flow stage).
+- The top's ECO: the functional pass with an incremental global route under
+  the route's pass cap is the build's default since commit 48baa1b and has
+  not been run; both earlier ECO runs on the top made the database worse.
+- The top's clk_core insertion is 5.357 ns against the 5.1 ns target.
 - The top's own logic is 36,138 cells against the planned 15,000, at the
   smallest accepted pending-table depth. No function was cut.
 - The locked cells limits are twice the planned sizes (`signoff/pending`,
   size_limit_cells).
 - `make signoff` was not run from a clean checkout for this release; the
   release databases are the partition's sixth build and the top's sixth
-  pass, each from the commits named above. The partition's tenth build
-  (signoff-10) is newer than the release's and has not been through
-  `signoff run --release`. Its steps were run from a clean
-  checkout of 0ed7421 afterwards (partition SIGNOFF PASS; on the top's
-  seventh pass the sign-off run was stopped at landing, with slack,
-  electrical, antenna and clocks open and routing, drc and lvs not ended).
-- The seventh pass balanced the top's trees on the global routes (sinks
-  4.55 to 5.43 ns there), which cut setup to -1.580 ns (229 endpoints) but
-  not the crossbar's read-data registers' lateness: hold is -0.581 ns on the
-  same scan path. The eighth pass's ECO without clock changes made the
-  database worse (setup -7.496 ns after its full reroute).
-- The global-route estimate missed sign-off by about 1.6 ns on the top
-  because the platform's Metal5 capacitance (0.086 fF/um) is half the
-  extracted 0.187 fF/um, and Metal5 crosses the bank column; its clock wire
-  resistance (2.49 ohm/um, Metal2's) is twice the fitted 1.22. Both are
-  fitted to the extraction since commits 23c826d and e47b9b0. On them the
-  partition signed off again (signoff-10), and the top's tenth pass reached
-  setup -0.201 ns and hold -0.163 ns at global route
-  (`runs/grt_bdf_top_10.rst`), against -0.552 and -0.759 on the ninth. How
-  far the routed and extracted top lands from that estimate is not known:
-  neither pass was routed. Next: a full top pass from the head of main (its
-  tree and global route run again on the partition's tenth views), routed
-  and signed off, with the output budget of `dec_term` and the slot-read
-  select's placement buffers (a six-buffer chain of buf_1 and buf_2, ninth
-  pass) and seven of decoder port 0's `segments` registers, placed west of
-  the column 860 um from their port's load clock gate (6.71 ns at global
-  route against a median of 5.59, the worst hold) read first; the grt-stage balance moves the median sink from 5.14
-  to 5.55 ns, above the 5.1 ns insertion target.
+  pass. The partition's tenth build (signoff-10) is newer than the
+  release's and has not been through `signoff run --release`.
+- Earlier passes and what each taught are in `runs/` (sixth: the release
+  database; seventh: trees balanced on the global routes; eighth: the
+  platform's Metal5 capacitance at half of extraction's, since fitted;
+  ninth and tenth: judged at global route; eleventh: `runs/grt_bdf_top_11.rst`,
+  where the cloned clock gates stopped the route balance from running away).
 
 ## Using the repository
 
@@ -136,13 +117,13 @@ both levels and the floorplan and scan check, and ends with a line
 Other targets: `make place-bdf_group`, `make place-bdf_top`, `make scan-sim`,
 `make fourstate`, and `make signoff`, which rebuilds every level from a clean
 checkout, writes the hand-off views and runs sign-off, the project's own
-scripts and the hold report (outside CI). The top's ECO passes are left out
-of the build; `make ECO_PASSES_bdf_top="shift func" final-bdf_top` runs
-them. At eight threads the partition takes about 20 minutes to its views,
-and a whole sign-off run of it 30 minutes at six threads. The top's sixth
-pass took about two hours from synthesis to GDS at eight threads
-(global route 24 minutes, detailed route 80), and its whole sign-off run 27
-minutes.
+scripts and the hold report (outside CI). The top's ECO is its functional pass on the routed wires;
+`make ECO_PASSES_bdf_top= final-bdf_top` takes the route as it is, as the
+eleventh pass did. At eight threads the partition takes about 20 minutes to its views,
+and a whole sign-off run of it 30 minutes at six threads. The top's eleventh
+pass took about three and a half hours from synthesis to GDS at eight threads
+on a shared machine (global route 48 minutes, detailed route with its
+antenna round 123), and its whole sign-off run about an hour.
 The project's own measurements of a built design are
 `make -f scripts/measure.mk measure-bdf_group measure-bdf_top measure-flat`
 (utilization, aspect, channels, insertion delay, skew, hold cells by cause,
