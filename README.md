@@ -26,7 +26,9 @@ first time and finds no short, and what is open is small: setup -0.064 ns
 on 3 endpoints and hold -0.135 ns at fast, all at the bus interface's hclk
 registers, 4 TopMetal1 spacing items, 21 antenna nets and the slew and
 capacitance limits of 17 SRAM pins. The cause of the hclk misses, a fault
-in the global-route balance, is fixed in commit 04d2eef. Every miss is in
+in the global-route balance, is fixed in commit 04d2eef; the twelfth pass,
+built with it, trades them for other small misses
+(`runs/signoff_bdf_top_12.rst`). Every miss is in
 `signoff/pending` with its figure and cause. The table gives each figure
 with the run that made it, each recorded in `runs/`; the partition's column
 comes from its tenth build (commit 022d2ee) and the top's from its eleventh
@@ -77,7 +79,13 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   0.45 ns early: it counted the buffers that a clock port's own net would
   have taken, though such a net takes none. The same fault left the
   partitions' clk_dem pins unbalanced, and flat hold in scan shift misses by
-  1.071 ns. Commit 04d2eef fixes the balance; the twelfth pass runs with it.
+  1.071 ns. Commit 04d2eef fixes the balance: on the twelfth pass
+  (`runs/signoff_bdf_top_12.rst`, partial run, no drc or lvs) flat
+  scan-shift hold is -0.155 ns and no output hold misses in scan shift,
+  but setup is -0.288 ns on the slot-read select (a chain of four buf_1
+  placement buffers) and hold -0.102 ns at fast on 106 hclk-to-clk_core
+  paths into the register file. Neither pass is signed off; the table
+  keeps the eleventh, whose sign-off run is whole.
 - The route leaves 4 TopMetal1 spacing items over the bank column and 21
   nets over the antenna ratio after one round of diodes; the SRAM inputs'
   own slew limits (BIST and bit-mask pins of bank 4 and others) and three
