@@ -81,7 +81,8 @@ if {[llength $fences]} {
 # placement left it over io_register_reach um away. On the top's tenth pass the decoder ports' dec_term registers
 # stood beside the scheduler at the south edge, up to 1,900 um from their pins, and the output budget of 3.8 ns
 # failed at global route (-0.201 ns at dec_term[18], through 33 repeaters), while their inputs have a whole cycle.
-# The register and its buffers move inside the core edge at the pin's height; legalization spreads them.
+# The register and its buffers move inside the core edge at the pin's height; legalization spreads them. The
+# dec_term registers are read by the scheduler too, so they stay (eleventh pass: 0 moved).
 if {[info exists io_register_reach]} {
   set reach [ord::microns_to_dbu $io_register_reach]
   set core [$block getCoreArea]

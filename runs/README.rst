@@ -402,6 +402,36 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - -
      - 1,088,435 after the tree
      - grt_bdf_top_10.rst
+   * - grt-11
+     - bdf_top
+     - eleventh pass: head flow (5dc92c6, stopped in its setup repair after the route balance ran away), clock gates cloned (9aad570) and output registers copied to the pins (71566f5), judged at global route
+     - -0.259 at global route with clones (clk_core, estimate); -0.483 with copies
+     - -0.259 at global route with clones
+     - -0.008 ns fast at global route with clones (estimate)
+     - 0
+     - -
+     - 1,089,963 after the tree (clones)
+     - grt_bdf_top_11.rst
+   * - signoff-top-11
+     - bdf_top
+     - eleventh pass with clones (9aad570), routed, no ECO; whole sign-off run
+     - -0.064 (hclk register's scan input)
+     - -0.085
+     - -0.135 ns fast (48 endpoints)
+     - 0
+     - 4 TopMetal1 spacing in routing, 3 TM1.b in drc
+     - 1,151,442
+     - signoff_bdf_top_11.rst
+   * - signoff-top-12
+     - bdf_top
+     - twelfth pass: route balance of 04d2eef on the eleventh's tree, routed, no ECO; partial sign-off run
+     - -0.288 (clk_core, slot-read select)
+     - -0.391
+     - -0.102 ns fast (106 endpoints)
+     - 0
+     - 1 TopMetal1 spacing in routing (drc not run)
+     - 1,136,192
+     - signoff_bdf_top_12.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

@@ -103,7 +103,9 @@ set grt_clock_balance_percentile 99
 set grt_setup_margin 0.3
 
 # global placement: each register that drives an output port through buffers alone goes beside the port's pin
-# when placed over 200 um away (flow/gpl.tcl); the tenth pass's dec_term registers stood up to 1,900 um off
+# when placed over 200 um away (flow/gpl.tcl). None qualifies on the eleventh pass (0 moved): the dec_term
+# registers, up to 1,900 um off on the tenth, are read by the scheduler too, and copies of such registers at the
+# pins made global-route timing worse (runs/grt_bdf_top_11.rst, branch io-dup)
 set io_register_reach 200
 
 # clock tree: a clock gate whose registers lie on both sides of a gap over 400 um (the bank column) gets a
