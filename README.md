@@ -85,7 +85,12 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   but setup is -0.288 ns on the slot-read select (a chain of four buf_1
   placement buffers) and hold -0.102 ns at fast on 106 hclk-to-clk_core
   paths into the register file. Neither pass is signed off; the table
-  keeps the eleventh, whose sign-off run is whole.
+  keeps the eleventh, whose sign-off run is whole. Next: the top's
+  functional ECO on the twelfth route (hold buffers on the hclk crossing,
+  larger buffers on the slot-read select), a second antenna round, drivers
+  beside the SRAM bit-mask, BIST and data-out pins, and a TopMetal1
+  keep-out along the banks' edges, where every spacing item of both passes
+  lies.
 - The route leaves 4 TopMetal1 spacing items over the bank column and 21
   nets over the antenna ratio after one round of diodes; the SRAM inputs'
   own slew limits (BIST and bit-mask pins of bank 4 and others) and three
