@@ -88,9 +88,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   keeps the eleventh, whose sign-off run is whole. Next: the top's
   functional ECO on the twelfth route (hold buffers on the hclk crossing,
   larger buffers on the slot-read select), a second antenna round, drivers
-  beside the SRAM bit-mask, BIST and data-out pins, and a TopMetal1
-  keep-out along the banks' edges, where every spacing item of both passes
-  lies.
+  beside the SRAM bit-mask, BIST and data-out pins, and a look at the
+  TopMetal1 wires over the bank column, where every spacing item of both
+  passes lies.
 - The route leaves 4 TopMetal1 spacing items over the bank column and 21
   nets over the antenna ratio after one round of diodes; the SRAM inputs'
   own slew limits (BIST and bit-mask pins of bank 4 and others) and three
