@@ -86,7 +86,8 @@ What passed for the first time on the top
 - lvs: no short. The one open item is ``inside/bdf_group``: the build folder
   of this run held no sign-off run of the partition on the same GDS (the
   partition's signoff-10 run lies in the main build folder), so nothing
-  showed the partition clean; see the run with ``--only lvs`` below.
+  showed the partition clean; see the run with ``--only lvs,levels`` at
+  the end of this record.
 - routing: no short and no open; 4 TopMetal1 spacing items over the bank
   column (x 2,038 to 2,188 um, y 1,716 to 2,042 um), one of which the
   router itself reported.
@@ -124,3 +125,22 @@ hold -0.046 typical and -0.135 fast; scan-shift hold -1.071 ns slow, -0.760
 typical, -0.581 fast, where the partitions' clk_dem registers (insertion
 4.112 ns through the hierarchy) are 1.2 ns earlier than the top's clk_core
 registers; the same unbuffered root (clk_dem's) is the cause.
+
+LVS and levels again, with the partition's run in place
+--------------------------------------------------------
+
+The partition's signoff-10 run was copied to ``build/signoff/bdf_group`` in
+this build's folder (the name that ``levels`` and ``inside/bdf_group`` read),
+and ``signoff run signoff/bdf_top.toml --only lvs,levels --out
+build/signoff/bdf_top_11_lvs`` was run on the same routed database (about 25
+minutes). Its lines, as the tool printed them::
+
+    PASS  levels       (the partition's GDS judged by its own run)
+    FAIL  lvs          12 of 13 items passed
+            fail pending/*: nothing fails under the pending row bdf_top:lvs: remove the row
+
+Every LVS item of the top passed, ``inside/bdf_group`` among them: the
+eleventh pass is LVS clean. The only failure is the pending row, which now
+covers nothing and is removed. The item counts and messages above are as
+noted when the run ended; the run's folder was on a build cache that is no
+longer on the machine, so the exact timing column is not kept.

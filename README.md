@@ -50,7 +50,7 @@ global-route parasitics.
 | Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-11) |
 | Clock slew at typical | 150 ps | pass (signoff-10) | pass (signoff-top-11) |
 | Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | slew on 14 SRAM input pins (1.215 ns at slow against 0.595 at `u_bank4.u_macro/A_BIST_BM[16]`), capacitance on 3 SRAM outputs (70.3 fF against 64); 21 antenna nets (signoff-top-11, open) |
-| DRC and LVS | clean | clean (signoff-10) | 3 TM1.b items over the bank column (4 spacing items in routing); LVS without short or open (signoff-top-11, open) |
+| DRC and LVS | clean | clean (signoff-10) | DRC: 3 TM1.b items over the bank column (4 spacing items in routing) (signoff-top-11, open); LVS clean (signoff-top-11, `--only lvs,levels` rerun) |
 | Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the tenth build's final netlist with the top's stitched netlist of the tenth placement (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | 16 of 16 chains, 21,754 flops; FOURSTATE PASS (signoff-top-6 build; not run on the eleventh) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
