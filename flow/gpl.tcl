@@ -144,6 +144,91 @@ if {[info exists io_register_reach]} {
   puts "gpl: $moved output registers moved beside their pins (over $io_register_reach um away)"
 }
 
+# A level may put each tie whose one load is a macro's pin (tie_beside_macro_pins) back beside that pin, just
+# outside the macro's placement blockage, before legalization. Global placement pushes these one-pin cells out of the blocked bank column and their
+# single two-pin net pulls them back only weakly: on the top's thirteenth placement the ties of bank 4's
+# A_BM and A_BIST_BM pins stood up to 1,692 um away, in the north of the die, while the channel below the bank
+# was 43% full; routed, such a wire gave A_BIST_BM[12] 1.519 ns of slew against its 0.595 ns limit.
+proc tie_macro_load {tie} {
+  foreach iterm [$tie getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {$term ne $iterm} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      return [lindex $loads 0]
+    }
+  }
+  return ""
+}
+if {[info exists tie_beside_macro_pins] && $tie_beside_macro_pins} {
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set ties_moved 0
+  set ties_far 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]] || [lsearch {FIRM LOCKED COVER} [$inst getPlacementStatus]] >= 0} {
+      continue
+    }
+    set load [tie_macro_load $inst]
+    if {$load eq ""} {
+      continue
+    }
+    set pin [$load getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    # the pin's edge of its macro gives the way out
+    set box [[$load getInst] getBBox]
+    set edges [list [list [expr {$x - [$box xMin]}] -1 0] [list [expr {[$box xMax] - $x}] 1 0] \
+                    [list [expr {$y - [$box yMin]}] 0 -1] [list [expr {[$box yMax] - $y}] 0 1]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] - dx dy
+    # step out of every blockage and macro that holds the point
+    set stepped 1
+    while {$stepped} {
+      set stepped 0
+      foreach b $blocked {
+        lassign $b x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          if {$dx < 0} { set x [expr {$x0 - [$master getWidth]}] }
+          if {$dx > 0} { set x $x1 }
+          if {$dy < 0} { set y [expr {$y0 - [$master getHeight]}] }
+          if {$dy > 0} { set y $y1 }
+          set stepped 1
+        }
+      }
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$inst getLocation] old_x old_y
+    if {[ord::dbu_to_microns [expr {abs($old_x - $x) + abs($old_y - $y)}]] > 100.0} {
+      incr ties_far
+    }
+    $inst setLocation $x $y
+    incr ties_moved
+  }
+  puts "gpl: $ties_moved ties beside their macro pins ($ties_far of them had stood over 100 um away)"
+}
+
 # ties and other one-pin loads cling to the macro pins inside the halo until they are legalized
 detailed_placement
 

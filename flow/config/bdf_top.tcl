@@ -111,3 +111,7 @@ set io_register_reach 200
 # clock tree: a clock gate whose registers lie on both sides of a gap over 400 um (the bank column) gets a
 # clone for the far side (flow/cts.tcl); the tenth pass's port 0 load clock served both sides from the column
 set cts_gate_clone_gap 400
+
+# global placement: each tie whose one load is an SRAM or partition pin goes back beside that pin before
+# legalization (flow/gpl.tcl); the thirteenth placement left bank 4's bit-mask ties up to 1,692 um away
+set tie_beside_macro_pins 1
