@@ -315,9 +315,8 @@ puts "eco: [llength $added] cells added, [llength $moved] moved, [dict size $tou
 # diodes on the new guides before routing, with a margin, since the router's layers can differ from the
 # guides' (the partition's first routes left one and two nets over the antenna ratio without it). After an
 # incremental global route that this pass routes in detail, the diodes wait for the round on the routed wires
-# (drt_antenna_repair): on the top's
-# thirteenth pass this repair's own reroute of the changed guides was still in its maze routing 14 minutes after
-# its second round of diodes, where the whole incremental route had taken under a minute.
+# (drt_antenna_repair): on the top's thirteenth pass this repair's own reroute of the changed guides was still
+# in its maze routing 14 minutes after its second round of diodes, where the incremental route took a minute.
 set antenna_after_route [expr {$route_here && !$full_route && [info exists drt_antenna_repair] && $drt_antenna_repair}]
 if {$reroute && !$antenna_after_route} {
   repair_antennas $diode_cell -iterations 3 -ratio_margin 20
