@@ -51,6 +51,29 @@ if {$diodes} {
 foreach {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# A level may take more of a layer's tracks away over the box that holds its SRAMs of one master
+# (grt_macro_adjustments over grt_macro_box_cells): there the layers below are blocked, and the kit's TopMetal1 tracks (2.28 um) are closer than its width and
+# spacing (3.28 um), so two neighbouring tracks cannot both carry a wire.
+if {[info exists grt_macro_adjustments]} {
+  set macro_box {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $grt_macro_box_cells} {
+      set box [$inst getBBox]
+      if {$macro_box eq {}} {
+        set macro_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $macro_box x0 y0 x1 y1
+        set macro_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+    }
+  }
+  set macro_box_um [lmap value $macro_box {ord::dbu_to_microns $value}]
+  foreach {layer adjustment} $grt_macro_adjustments {
+    set_global_routing_region_adjustment $macro_box_um -layer $layer -adjustment $adjustment
+  }
+  puts "grt: tracks over the SRAMs' box [format {%.1f %.1f %.1f %.1f} {*}$macro_box_um] um cut by $grt_macro_adjustments"
+}
 # a level may keep its clock nets on the upper layers (clock_routing_layers)
 set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : $routing_layers}]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]

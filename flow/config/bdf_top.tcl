@@ -115,3 +115,10 @@ set cts_gate_clone_gap 400
 # global placement: each tie whose one load is an SRAM or partition pin goes back beside that pin before
 # legalization (flow/gpl.tcl); the thirteenth placement left bank 4's bit-mask ties up to 1,692 um away
 set tie_beside_macro_pins 1
+
+# global route: over the bank column only TopMetal1 runs upright, and its 2.28 um tracks are closer than its
+# width and spacing (3.28 um), so only every other track can carry a wire beside another; half of them go
+# (flow/grt.tcl). The thirteenth pass's route ended with 82 violations, all over the middle of five banks
+# (x 2,100 to 2,300 um), on crossbar nets that cross the banks, where the global route had seen no congestion.
+set grt_macro_box_cells RM_IHPSG13_1P_512x64_c2_bm_bist
+set grt_macro_adjustments {TopMetal1 0.5}
