@@ -139,8 +139,11 @@ ECO_ONE_ROUTE_bdf_group := 1
 # (runs/eco_bdf_top_1.rst) with clock repeaters, sign-off setup -3.900 ns against -2.300; the eighth pass's
 # (runs/signoff_bdf_top_8.rst) routed the top again from a fresh global route (ECO_ONE_ROUTE), setup -7.496 ns at
 # the flow's extraction against -1.365 ns before it, since the crossbar's long, weakly driven nets got other wires
-# than those they were repaired on. `make ECO_PASSES_bdf_top= final-bdf_top` takes the route as it is.
-ECO_PASSES_bdf_top := func
+# than those they were repaired on. The thirteenth pass's functional pass on its route (runs/route_bdf_top_13.rst)
+# closed hold and took setup from -0.168 to -1.307 ns: its slew repair put a buf_1 on a net that had no wires yet,
+# and the detailed route made that net 0.496 pF. That is the third ECO run on the top to leave a worse database
+# than its route, so the top takes its route as it is; `make ECO_PASSES_bdf_top=func final-bdf_top` runs the pass.
+ECO_PASSES_bdf_top :=
 ECO_ONE_ROUTE_bdf_top :=
 # With ECO_CLOCK a level's first ECO pass puts repeaters on clock nets whose sinks see over SLEW ns of slew at
 # slow and lie over SPAN um from their driver (flow/clock_repeaters.tcl). The top's functional pass leaves
