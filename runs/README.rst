@@ -432,6 +432,36 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 1 TopMetal1 spacing in routing (drc not run)
      - 1,136,192
      - signoff_bdf_top_12.rst
+   * - signoff-11
+     - bdf_group
+     - tenth build rebuilt from an empty build folder (flow of 4d94a9c); whole sign-off run
+     - +0.818
+     - 0
+     - +0.075 ns fast
+     - 0
+     - 0
+     - 413,485
+     - signoff_bdf_group_11.rst
+   * - signoff-top-13
+     - bdf_top
+     - thirteenth pass: rebuilt from synthesis, ties beside their macro pins (133a461), routed; the ECO tried and not kept; partial sign-off run on the route
+     - -0.168 (clk_core, read-valid select into bank 5)
+     - -0.170
+     - -0.089 ns slow, -0.063 fast (72 endpoints)
+     - 0
+     - 82 in the route, 18 shorts in sign-off's routing check, over the banks' middle
+     - 1,132,342
+     - route_bdf_top_13.rst, signoff_bdf_top_13.rst
+   * - signoff-top-14
+     - bdf_top
+     - fourteenth pass: thirteenth's flow with half of TopMetal1's tracks taken away over the bank column (a51365b), routed, no ECO; whole sign-off run
+     - -0.276 (clk_core, read-valid select into bank 5, 1 endpoint)
+     - -0.276
+     - -0.056 ns slow, -0.092 fast (123 endpoints)
+     - 0
+     - 0 in the route and in sign-off's routing check
+     - 1,132,431
+     - signoff_bdf_top_14.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

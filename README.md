@@ -14,47 +14,44 @@ Configuration is AHB-Lite on `hclk`.
 
 **Release 1.0** (tag `v1.0`) went out from the best routed databases of
 its day, and **the top is not signed off**. The partition `bdf_group` is
-**signed off**: rebuilt on wire estimates fitted to the top's extraction,
-by the flow of commit 022d2ee, its tenth whole run of the `signoff` command
-ended SIGNOFF PASS (`runs/signoff_bdf_group_10.rst`), and its figures are
-recorded in `runs/signoff.csv`. Release 1.0 carried its sixth build
-(`runs/release_bdf_group.rst`) and the top's sixth pass; the RTL of both
-levels is that of commit e2b072c. The top's best routed database is now its
-eleventh pass (flow of commit 9aad570, clock gates cloned across the bank
-column, `runs/signoff_bdf_top_11.rst`): sign-off passes clocks for the
-first time and finds no short, and what is open is small: setup -0.064 ns
-on 3 endpoints and hold -0.135 ns at fast, all at the bus interface's hclk
-registers, 4 TopMetal1 spacing items, 21 antenna nets and the slew and
-capacitance limits of 17 SRAM pins. The cause of the hclk misses, a fault
-in the global-route balance, is fixed in commit 04d2eef; the twelfth pass,
-built with it, trades them for other small misses
-(`runs/signoff_bdf_top_12.rst`). Every miss is in
-`signoff/pending` with its figure and cause. The table gives each figure
-with the run that made it, each recorded in `runs/`; the partition's column
-comes from its tenth build (commit 022d2ee) and the top's from its eleventh
-pass (commit 9aad570). Figures marked as estimates rest on placement or
-global-route parasitics.
+**signed off**: its tenth build (flow of commit 022d2ee) ended SIGNOFF PASS
+(`runs/signoff_bdf_group_10.rst`), and the same build, made again from an
+empty build folder at commit 4d94a9c, passed again with the same figures to
+the picosecond (`runs/signoff_bdf_group_11.rst`). Release 1.0 carried its
+sixth build (`runs/release_bdf_group.rst`) and the top's sixth pass; the RTL
+of both levels is that of commit e2b072c. The top's best routed database is
+its fourteenth pass (flow of commit a51365b, route taken without the ECO;
+`runs/signoff_bdf_top_14.rst`): its whole sign-off run finds the route,
+DRC and LVS clean and passes clocks and levels; what is open is setup
+-0.276 ns on one endpoint, hold -0.092 ns at fast on 123 endpoints, output
+hold -0.036 ns at fast, 23 antenna nets, one SRAM input's slew and one SRAM
+output's capacitance. Every miss is in `signoff/pending` with its figure
+and cause. The table gives each figure with the run that made it, each
+recorded in `runs/`; the partition's column comes from its tenth build
+(signoff-10, repeated as signoff-11) and the top's from its fourteenth pass
+(commit 6103323's working copy signed it off). Figures marked as estimates
+rest on placement or global-route parasitics.
 
 ## Targets and results
 
 | Target | Required | Partition `bdf_group` | Top `bdf_top` |
 |---|---|---|---|
-| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | -0.064 ns, 3 of 17,923 endpoints: a scan lockup latch into an hclk register's scan input (`u_ahb/bus_addr[3]_reg/SCD`) (signoff-top-11, open) |
-| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | met at slow; -0.046 ns typical, -0.135 ns fast (48 endpoints), from hclk registers to the burst time plan SRAM's data; output hold -0.087 ns at fast, -0.157 ns in scan shift (signoff-top-11, open) |
-| Hold-fixing cells | < 10% of std-cell area | 1.26%: 663 cells (crossing 45, macro pin 503, scan chain 9, other 106) (hold report, tenth build) | 1.21%: 1,922 cells (crossing 206, macro pin 0, scan chain 305, other 1,411) (measure, eleventh pass) |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.08 ns, clk_dem 2.04 ns (measure, tenth build) | clk_core 5.357 ns at the top's registers, hclk 4.675 ns; clk_dem 4.112 ns through the hierarchy (measure, eleventh pass, open) |
-| Skew within a domain | 0.6 ns | clk_core 0.22 ns, clk_dem 0.47 ns (measure, tenth build) | clk_core 0.408 ns, hclk 0.115 ns at the top; 0.752 ns through the hierarchy (measure, eleventh pass) |
-| Flat timing across the hierarchy | slack >= 0 | - | func setup -0.064 ns, func hold -0.135 ns at fast; shift hold -1.071 ns slow, -0.581 ns fast, partition clk_dem registers 1.2 ns before the top's (measure-flat, eleventh pass, open) |
+| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | -0.276 ns, 1 of 17,924 endpoints: the bank-5 arbiter's read-valid select into `u_bank5.u_macro/A_DIN[25]` (signoff-top-14, open) |
+| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | -0.056 ns slow, -0.052 ns typical, -0.092 ns fast (123 endpoints, between decoder-port and pending-table registers); output hold -0.036 ns at fast on 26 outputs (signoff-top-14, open) |
+| Hold-fixing cells | < 10% of std-cell area | 1.26%: 663 cells (crossing 45, macro pin 503, scan chain 9, other 106) (hold report, tenth build) | 1.10%: 1,720 cells (crossing 82, macro pin 0, scan chain 233, other 1,405) (measure, fourteenth pass) |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.08 ns, clk_dem 2.04 ns (measure, tenth build) | clk_core 5.312 ns at the top's registers, hclk 4.869 ns; clk_dem 4.727 ns through the hierarchy (measure, fourteenth pass, open) |
+| Skew within a domain | 0.6 ns | clk_core 0.22 ns, clk_dem 0.47 ns (measure, tenth build) | clk_core 0.638 ns (missed), hclk 0.134 ns at the top; clk_core 0.918 ns through the hierarchy (measure, fourteenth pass, open); eleventh pass 0.408 ns |
+| Flat timing across the hierarchy | slack >= 0 | - | func setup -0.276 ns, func hold -0.092 ns at fast; shift hold -0.335 ns slow, -0.252 ns fast, partition clk_dem registers before the top's clk_core registers (measure-flat, fourteenth pass, open) |
 | Partition outline | die 1,270,000 to 1,320,000 um2, 56%, 1.5:1 | 1,390.56 x 937.44 um, 1,303,567 um2, 56.1% after routing, 1.48:1 (signoff-10, measure) | - |
 | Channels between partitions | <= 25 um | - | 19.74 to 20.16 um (measure) |
-| Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-11) |
-| Clock slew at typical | 150 ps | pass (signoff-10) | pass (signoff-top-11) |
-| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | slew on 14 SRAM input pins (1.215 ns at slow against 0.595 at `u_bank4.u_macro/A_BIST_BM[16]`), capacitance on 3 SRAM outputs (70.3 fF against 64); 21 antenna nets (signoff-top-11, open) |
-| DRC and LVS | clean | clean (signoff-10) | DRC: 3 TM1.b items over the bank column (4 spacing items in routing) (signoff-top-11, open); LVS clean (signoff-top-11, `--only lvs,levels` rerun) |
+| Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-14) |
+| Clock slew at typical | 150 ps | pass (signoff-10) | pass (signoff-top-14) |
+| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | slew on 1 SRAM input (`u_bank2.u_macro/A_ADDR[8]`, 0.614 ns against 0.595), capacitance on 1 SRAM output (66.84 fF against 64); 23 antenna nets (signoff-top-14, open) |
+| DRC and LVS | clean | clean (signoff-10) | clean: no route violation, DRC and LVS clean (signoff-top-14) |
 | Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the tenth build's final netlist with the top's stitched netlist of the tenth placement (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | 16 of 16 chains, 21,754 flops; FOURSTATE PASS (signoff-top-6 build; not run on the eleventh) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
-| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% by its own bench; coverage passes (release) | pass (signoff-top-11) |
+| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% by its own bench; coverage passes (release) | pass (signoff-top-14) |
 | Cells | 16,000 partition, 15,000 top own | 18,452 (19,325 with buffers and ties) | 36,138 own at PENDING_DEPTH 16 (synthesis, open) |
 | Hand-off views | read back within 0.15 ns | within 0.052 ns at every mode and corner | within 0.081 ns at every mode and corner (runs/views.rst) |
 
@@ -69,51 +66,55 @@ both final netlists; the partition at its outline, signed off and passing
 the release bars; the hand-off views of both levels and their read-back;
 the hold report by cause (both levels under 10%); CI (`make ci`, 8 passed, 0
 failed at commit d5826fb, again at 0ed7421, at a03c2ea, and at 18979ea from
-a fresh clone).
+a fresh clone, and at 84c2591 from a fresh clone).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-- The top is not signed off. Its eleventh pass (`runs/signoff_bdf_top_11.rst`)
-  misses setup by 0.064 ns and hold by 0.135 ns at fast, all at the bus
-  interface's hclk registers, whose clock the global-route balance left
-  0.45 ns early: it counted the buffers that a clock port's own net would
-  have taken, though such a net takes none. The same fault left the
-  partitions' clk_dem pins unbalanced, and flat hold in scan shift misses by
-  1.071 ns. Commit 04d2eef fixes the balance: on the twelfth pass
-  (`runs/signoff_bdf_top_12.rst`, partial run, no drc or lvs) flat
-  scan-shift hold is -0.155 ns and no output hold misses in scan shift,
-  but setup is -0.288 ns on the slot-read select (a chain of four buf_1
-  placement buffers) and hold -0.102 ns at fast on 106 hclk-to-clk_core
-  paths into the register file. Neither pass is signed off; the table
-  keeps the eleventh, whose sign-off run is whole. Next: the top's
-  functional ECO on the twelfth route (hold buffers on the hclk crossing,
-  larger buffers on the slot-read select), a second antenna round, drivers
-  beside the SRAM bit-mask, BIST and data-out pins, and a look at the
-  TopMetal1 wires over the bank column, where every spacing item of both
-  passes lies.
-- The route leaves 4 TopMetal1 spacing items over the bank column and 21
-  nets over the antenna ratio after one round of diodes; the SRAM inputs'
-  own slew limits (BIST and bit-mask pins of bank 4 and others) and three
-  SRAM outputs' capacitance limit are missed. A rip-up and incremental
-  detailed route of the two nets of the router's own item ended with 3
-  items (scratch run, not a flow stage).
-- The top's ECO: the functional pass with an incremental global route under
-  the route's pass cap is the build's default since commit 48baa1b and has
-  not been run; both earlier ECO runs on the top made the database worse.
-- The top's clk_core insertion is 5.357 ns against the 5.1 ns target.
+- The top is not signed off. Its fourteenth pass
+  (`runs/signoff_bdf_top_14.rst`, whole run) misses setup by 0.276 ns on
+  one endpoint (the bank-5 arbiter's read-valid select, through placement
+  buffers of fanout 7 and 8, one a buf_1) and hold by 0.092 ns at fast on
+  123 endpoints, output hold by 0.036 ns at fast on 26 outputs; 23 nets
+  stay over the antenna ratio after the round of diodes on the routed
+  wires; one SRAM input misses its own slew limit and one SRAM output its
+  capacitance limit. What closed on the way (`runs/route_bdf_top_13.rst`):
+  the ties of the SRAM bit-mask pins now stand beside their pins (they had
+  been up to 1,692 um away, and 12 to 14 SRAM inputs missed their slew
+  limit), and the global route takes half of TopMetal1's off-pitch tracks
+  away over the bank column, after which the route ends without a
+  violation (82 on the same placement before). TopMetal1 tracks at the
+  layer's width plus spacing were tried and not kept: the clock trees took
+  longer ways round the column.
+- The top's ECO, which would repair the last setup and hold misses, is not
+  part of the build: its third run on the top (thirteenth pass) closed
+  hold and took setup from -0.168 to -1.307 ns, since its slew repair put a
+  buf_1 on a net that had no wires yet and its route made that net 0.496 pF.
+  Next: an ECO that sizes and buffers only with the new nets' parasitics
+  estimated from their placement, or one that only sizes in place and adds
+  hold buffers on the routed database, run as a scripted stage.
+- The top's clk_core insertion is 5.312 ns against 5.1 and its skew 0.638
+  ns against 0.6 at the top's registers (0.918 ns against 0.8 through the
+  hierarchy); flat hold in scan shift misses by 0.335 ns, where the
+  partitions' clk_dem registers come before the top's clk_core registers:
+  the route balance sets the top's registers to its target and leaves the
+  partitions' clk_dem pins as the tree built them.
 - The top's own logic is 36,138 cells against the planned 15,000, at the
   smallest accepted pending-table depth. No function was cut.
 - The locked cells limits are twice the planned sizes (`signoff/pending`,
   size_limit_cells).
-- `make signoff` was not run from a clean checkout for this release; the
-  release databases are the partition's sixth build and the top's sixth
-  pass. The partition's tenth build (signoff-10) is newer than the
-  release's and has not been through `signoff run --release`.
+- `make signoff` was not run as one command from a clean checkout for this
+  release; the release databases are the partition's sixth build and the
+  top's sixth pass. Both levels of the figures above were built from empty
+  build folders, stage by stage (the top's passes in folders of their own),
+  and signed off one level at a time. The partition's tenth build
+  (signoff-10, signoff-11) has not been through `signoff run --release`.
 - Earlier passes and what each taught are in `runs/` (sixth: the release
   database; seventh: trees balanced on the global routes; eighth: the
   platform's Metal5 capacitance at half of extraction's, since fitted;
   ninth and tenth: judged at global route; eleventh: `runs/grt_bdf_top_11.rst`,
-  where the cloned clock gates stopped the route balance from running away).
+  where the cloned clock gates stopped the route balance from running away;
+  twelfth: the balance's fault at clock ports; thirteenth: ties at their
+  pins and the third ECO run).
 
 ## Using the repository
 
@@ -130,13 +131,13 @@ both levels and the floorplan and scan check, and ends with a line
 Other targets: `make place-bdf_group`, `make place-bdf_top`, `make scan-sim`,
 `make fourstate`, and `make signoff`, which rebuilds every level from a clean
 checkout, writes the hand-off views and runs sign-off, the project's own
-scripts and the hold report (outside CI). The top's ECO is its functional pass on the routed wires;
-`make ECO_PASSES_bdf_top= final-bdf_top` takes the route as it is, as the
-eleventh pass did. At eight threads the partition takes about 20 minutes to its views,
-and a whole sign-off run of it 30 minutes at six threads. The top's eleventh
-pass took about three and a half hours from synthesis to GDS at eight threads
-on a shared machine (global route 48 minutes, detailed route with its
-antenna round 123), and its whole sign-off run about an hour.
+scripts and the hold report (outside CI). The top takes its route as it is; `make ECO_PASSES_bdf_top=func
+final-bdf_top` runs its functional ECO pass on the routed wires. At eight
+threads on an unshared 15-core machine the partition takes about 10 minutes
+to its views and a whole sign-off run of it 20 minutes at six threads; the
+top's fourteenth pass took about an hour from synthesis to GDS (global route
+19 minutes, detailed route with its antenna round 32) and its whole sign-off
+run 28 minutes at eight threads.
 The project's own measurements of a built design are
 `make -f scripts/measure.mk measure-bdf_group measure-bdf_top measure-flat`
 (utilization, aspect, channels, insertion delay, skew, hold cells by cause,
