@@ -153,7 +153,9 @@ ECO_CLOCK_bdf_top :=
 ECO_SCAN_FREE_bdf_top := 1
 ECO_SETUP_MARGIN_bdf_top := 0.2
 eco_first = $(if $(ECO_CLOCK_$(1)),FLOW_ECO_CLOCK="$(ECO_CLOCK_$(1))")
-eco_func = $(if $(ECO_SCAN_FREE_$(1)),BDF_SCAN_FREE=1) $(if $(ECO_SETUP_MARGIN_$(1)),FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)))
+# ECO_HOLD_ONLY makes the functional pass repair hold alone (no slew, capacitance or setup repair)
+eco_func = $(if $(ECO_SCAN_FREE_$(1)),BDF_SCAN_FREE=1) $(if $(ECO_SETUP_MARGIN_$(1)),FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1))) \
+  $(if $(ECO_HOLD_ONLY_$(1)),FLOW_ECO_HOLD_ONLY=1)
 # With ECO_ONE_ROUTE the shift pass places its cells and leaves the detailed route to the functional pass, so
 # that the level is routed once; the router's pass cap applies to the ECO as well.
 # ECO_END_ITER and ECO_ANTENNA=0 give the ECO's route a pass cap of its own and leave its antenna round out, for a

@@ -218,7 +218,11 @@ if {[info exists ::env(FLOW_ECO_CLOCK)] && $::env(FLOW_ECO_CLOCK) ne ""} {
   clock_repeaters $clock_slew $clock_span [lindex $cts_buffers end]
   load_unrouted_nets
 }
-if {[string match *.func.sdc $::env(FLOW_ECO_SDC)]} {
+# FLOW_ECO_HOLD_ONLY=1 leaves slew, capacitance and setup repair out, so that every cell the pass adds sits on a
+# hold path: on the top's thirteenth pass the slew repair put a buf_1 on a net that had no wires yet, which
+# the pass's route then made 0.496 pF long (setup -0.168 to -1.307 ns)
+set hold_only [expr {[info exists ::env(FLOW_ECO_HOLD_ONLY)] && $::env(FLOW_ECO_HOLD_ONLY) eq "1"}]
+if {!$hold_only && [string match *.func.sdc $::env(FLOW_ECO_SDC)]} {
   # a level may ask for slew and capacitance repair on the routed wires first (the top's crossbar wires)
   if {[info exists eco_repair_design] && $eco_repair_design} {
     repair_design
