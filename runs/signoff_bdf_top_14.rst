@@ -145,4 +145,11 @@ The flat scan-shift hold misses come from the partitions' clk_dem registers,
 4.16 to 4.73 ns through the hierarchy, against the top's clk_core registers
 at 4.67 to 5.31 ns: the route balance brings the top's registers to its
 target and leaves the partitions' clk_dem pins where the tree put them.
+Scan shift on this pass's final netlist with the partition's (``make
+scan-sim SCAN_NETLIST_bdf_group=build/bdf_group/6_final.v
+SCAN_NETLIST_bdf_top=build/bdf_top/6_final.v``)::
+
+    total: 16 of 16 chains pass, 21754 flops
+    SCAN SHIFT PASS
+
 runs/bdf_top_route.png is this pass's routed layout.

@@ -48,7 +48,7 @@ rest on placement or global-route parasitics.
 | Clock slew at typical | 150 ps | pass (signoff-10) | pass (signoff-top-14) |
 | Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | slew on 1 SRAM input (`u_bank2.u_macro/A_ADDR[8]`, 0.614 ns against 0.595), capacitance on 1 SRAM output (66.84 fF against 64); 23 antenna nets (signoff-top-14, open) |
 | DRC and LVS | clean | clean (signoff-10) | clean: no route violation, DRC and LVS clean (signoff-top-14) |
-| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the tenth build's final netlist with the top's stitched netlist of the tenth placement (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | 16 of 16 chains, 21,754 flops; FOURSTATE PASS (signoff-top-6 build; not run on the eleventh) |
+| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the signoff-11 build's final netlist with the fourteenth top pass's (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | SCAN SHIFT PASS, 16 of 16 chains, 21,754 flops on the fourteenth pass's final netlist (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
 | Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% by its own bench; coverage passes (release) | pass (signoff-top-14) |
