@@ -142,8 +142,11 @@ ECO_ONE_ROUTE_bdf_group := 1
 # than those they were repaired on. The thirteenth pass's functional pass on its route (runs/route_bdf_top_13.rst)
 # closed hold and took setup from -0.168 to -1.307 ns: its slew repair put a buf_1 on a net that had no wires yet,
 # and the detailed route made that net 0.496 pF. That is the third ECO run on the top to leave a worse database
-# than its route, so the top takes its route as it is; `make ECO_PASSES_bdf_top=func final-bdf_top` runs the pass.
-ECO_PASSES_bdf_top :=
+# than its route. The hold-only pass (ECO_HOLD_ONLY) on the fourteenth route took setup from -0.276 to -0.123 ns
+# and hold at fast from -0.092 to -0.045 ns (runs/signoff_bdf_top_15.rst), so it is the top's ECO;
+# `make ECO_PASSES_bdf_top= final-bdf_top` takes the route as it is.
+ECO_PASSES_bdf_top := func
+ECO_HOLD_ONLY_bdf_top := 1
 ECO_ONE_ROUTE_bdf_top :=
 # With ECO_CLOCK a level's first ECO pass puts repeaters on clock nets whose sinks see over SLEW ns of slew at
 # slow and lie over SPAN um from their driver (flow/clock_repeaters.tcl). The top's functional pass leaves

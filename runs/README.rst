@@ -462,6 +462,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0 in the route and in sign-off's routing check
      - 1,132,431
      - signoff_bdf_top_14.rst
+   * - signoff-top-15
+     - bdf_top
+     - fifteenth pass: the fourteenth route through the hold-only ECO (52ea242); partial sign-off run
+     - -0.123 (clk_core, read-valid select into bank 5, 1 endpoint)
+     - -0.123
+     - -0.045 ns fast (4 endpoints)
+     - 0
+     - 0 in the ECO's route and in sign-off's routing check (drc not run)
+     - 1,141,143
+     - signoff_bdf_top_15.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

@@ -25,8 +25,11 @@ its fourteenth pass (flow of commit a51365b, route taken without the ECO;
 DRC and LVS clean and passes clocks and levels; what is open is setup
 -0.276 ns on one endpoint, hold -0.092 ns at fast on 123 endpoints, output
 hold -0.036 ns at fast, 23 antenna nets, one SRAM input's slew and one SRAM
-output's capacitance. Every miss is in `signoff/pending` with its figure
-and cause. The table gives each figure with the run that made it, each
+output's capacitance. The hold-only ECO on that route (fifteenth pass,
+`runs/signoff_bdf_top_15.rst`, partial run) takes setup to -0.123 ns on
+that endpoint, hold at fast to -0.045 ns on 4 endpoints and antenna to 6
+nets, with the route still clean; it is the build's ECO since the commit
+that records it. Every miss is in `signoff/pending` with its figure and cause. The table gives each figure with the run that made it, each
 recorded in `runs/`; the partition's column comes from its tenth build
 (signoff-10, repeated as signoff-11) and the top's from its fourteenth pass
 (commit 6103323's working copy signed it off). Figures marked as estimates
@@ -36,8 +39,8 @@ rest on placement or global-route parasitics.
 
 | Target | Required | Partition `bdf_group` | Top `bdf_top` |
 |---|---|---|---|
-| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | -0.276 ns, 1 of 17,924 endpoints: the bank-5 arbiter's read-valid select into `u_bank5.u_macro/A_DIN[25]` (signoff-top-14, open) |
-| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | -0.056 ns slow, -0.052 ns typical, -0.092 ns fast (123 endpoints, between decoder-port and pending-table registers); output hold -0.036 ns at fast on 26 outputs (signoff-top-14, open) |
+| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | -0.123 ns, 1 of 17,924 endpoints: the bank-5 arbiter's read-valid select into `u_bank5.u_macro/A_DIN[25]` (signoff-top-15, partial run, open); -0.276 ns without the ECO (signoff-top-14) |
+| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | met at slow and typical; -0.045 ns fast on 4 endpoints (hclk to clk_core into the register file); no output hold miss (signoff-top-15, partial run, open); without the ECO -0.092 ns fast on 123 endpoints (signoff-top-14) |
 | Hold-fixing cells | < 10% of std-cell area | 1.26%: 663 cells (crossing 45, macro pin 503, scan chain 9, other 106) (hold report, tenth build) | 1.10%: 1,720 cells (crossing 82, macro pin 0, scan chain 233, other 1,405) (measure, fourteenth pass) |
 | Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.08 ns, clk_dem 2.04 ns (measure, tenth build) | clk_core 5.312 ns at the top's registers, hclk 4.869 ns; clk_dem 4.727 ns through the hierarchy (measure, fourteenth pass, open) |
 | Skew within a domain | 0.6 ns | clk_core 0.22 ns, clk_dem 0.47 ns (measure, tenth build) | clk_core 0.638 ns (missed), hclk 0.134 ns at the top; clk_core 0.918 ns through the hierarchy (measure, fourteenth pass, open); eleventh pass 0.408 ns |
@@ -46,7 +49,7 @@ rest on placement or global-route parasitics.
 | Channels between partitions | <= 25 um | - | 19.74 to 20.16 um (measure) |
 | Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-14) |
 | Clock slew at typical | 150 ps | pass (signoff-10) | pass (signoff-top-14) |
-| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | slew on 1 SRAM input (`u_bank2.u_macro/A_ADDR[8]`, 0.614 ns against 0.595), capacitance on 1 SRAM output (66.84 fF against 64); 23 antenna nets (signoff-top-14, open) |
+| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | capacitance on 3 SRAM outputs (67.47 fF against 64), no slew miss; 6 antenna nets (signoff-top-15, partial run, open); fourteenth pass 1 slew, 1 capacitance, 23 antenna nets |
 | DRC and LVS | clean | clean (signoff-10) | clean: no route violation, DRC and LVS clean (signoff-top-14) |
 | Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the signoff-11 build's final netlist with the fourteenth top pass's (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | SCAN SHIFT PASS, 16 of 16 chains, 21,754 flops on the fourteenth pass's final netlist (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
@@ -85,13 +88,15 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   violation (82 on the same placement before). TopMetal1 tracks at the
   layer's width plus spacing were tried and not kept: the clock trees took
   longer ways round the column.
-- The top's ECO, which would repair the last setup and hold misses, is not
-  part of the build: its third run on the top (thirteenth pass) closed
-  hold and took setup from -0.168 to -1.307 ns, since its slew repair put a
-  buf_1 on a net that had no wires yet and its route made that net 0.496 pF.
-  Next: an ECO that sizes and buffers only with the new nets' parasitics
-  estimated from their placement, or one that only sizes in place and adds
-  hold buffers on the routed database, run as a scripted stage.
+- The top's ECO repairs hold alone (ECO_HOLD_ONLY): its third run with
+  slew and setup repair (thirteenth pass) took setup from -0.168 to -1.307
+  ns, since its slew repair put a buf_1 on a net that had no wires yet and
+  its route made that net 0.496 pF. The hold-only pass on the fourteenth
+  route (fifteenth pass) improved every slack figure but leaves setup
+  -0.123 ns on one path; its database had only a partial sign-off run, and
+  its hold cells by cause, flat timing, insertion and skew were not
+  measured. Next: a whole sign-off run and the measurements on the
+  fifteenth pass, and setup repair that sees the new nets' parasitics.
 - The top's clk_core insertion is 5.312 ns against 5.1 and its skew 0.638
   ns against 0.6 at the top's registers (0.918 ns against 0.8 through the
   hierarchy); flat hold in scan shift misses by 0.335 ns, where the
@@ -131,8 +136,8 @@ both levels and the floorplan and scan check, and ends with a line
 Other targets: `make place-bdf_group`, `make place-bdf_top`, `make scan-sim`,
 `make fourstate`, and `make signoff`, which rebuilds every level from a clean
 checkout, writes the hand-off views and runs sign-off, the project's own
-scripts and the hold report (outside CI). The top takes its route as it is; `make ECO_PASSES_bdf_top=func
-final-bdf_top` runs its functional ECO pass on the routed wires. At eight
+scripts and the hold report (outside CI). The top's ECO is a hold-only functional pass on the routed wires;
+`make ECO_PASSES_bdf_top= final-bdf_top` takes the route as it is. At eight
 threads on an unshared 15-core machine the partition takes about 10 minutes
 to its views and a whole sign-off run of it 20 minutes at six threads; the
 top's fourteenth pass took about an hour from synthesis to GDS (global route
