@@ -29,10 +29,12 @@ output's capacitance. The hold-only ECO on that route (fifteenth pass,
 `runs/signoff_bdf_top_15.rst`, partial run) takes setup to -0.123 ns on
 that endpoint, hold at fast to -0.045 ns on 4 endpoints and antenna to 6
 nets, with the route still clean; it is the build's ECO since the commit
-that records it. Every miss is in `signoff/pending` with its figure and cause. The table gives each figure with the run that made it, each
+that records it. Every miss is in `signoff/pending` with its figure and
+cause. The table gives each figure with the run that made it, each
 recorded in `runs/`; the partition's column comes from its tenth build
 (signoff-10, repeated as signoff-11) and the top's from its fourteenth pass
-(commit 6103323's working copy signed it off). Figures marked as estimates
+(signed off from a working copy of commit 6103323), with its slack,
+electrical and antenna figures from the fifteenth (commit 52ea242). Figures marked as estimates
 rest on placement or global-route parasitics.
 
 ## Targets and results
