@@ -472,6 +472,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0 in the ECO's route and in sign-off's routing check (drc not run)
      - 1,141,143
      - signoff_bdf_top_15.rst
+   * - signoff-top-15w
+     - bdf_top
+     - fifteenth pass rebuilt from an empty top folder by the flow of c9e5025, the same figures; whole sign-off run, measurements, flat timing and scan shift
+     - -0.123 (clk_core, read-valid select into bank 5, 1 endpoint)
+     - -0.123
+     - -0.045 ns fast (4 endpoints)
+     - 0
+     - 0 in the ECO's route and in sign-off's routing check; DRC and LVS clean
+     - 1,141,143
+     - signoff_bdf_top_15.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
