@@ -155,6 +155,12 @@ ECO_ONE_ROUTE_bdf_top :=
 ECO_CLOCK_bdf_top :=
 ECO_SCAN_FREE_bdf_top := 1
 ECO_SETUP_MARGIN_bdf_top := 0.2
+# With ECO_SECOND a level's functional pass runs again on its own output, repairing setup by sizing alone and
+# putting buffers beside SRAM outputs near their capacitance limit (flow/eco.tcl), as well as hold. Its setup
+# margin is 0.1 ns: the first pass's extraction read the fifteenth pass's worst setup path as sign-off did
+# (-0.123 ns both), so the margin covers only the wires that its own reroute changes.
+ECO_SECOND_bdf_top := 1
+eco_second = FLOW_ECO_SIZE_SETUP=1 FLOW_ECO_MACRO_OUTPUTS=1 FLOW_ECO_SETUP_MARGIN=0.1
 eco_first = $(if $(ECO_CLOCK_$(1)),FLOW_ECO_CLOCK="$(ECO_CLOCK_$(1))")
 # ECO_HOLD_ONLY makes the functional pass repair hold alone (no slew, capacitance or setup repair)
 eco_func = $(if $(ECO_SCAN_FREE_$(1)),BDF_SCAN_FREE=1) $(if $(ECO_SETUP_MARGIN_$(1)),FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1))) \
@@ -170,7 +176,8 @@ eco_passes = $(if $(filter shift,$(ECO_PASSES_$(1))),\
   $(call eco_env,$(1),shift,5_route,5_3_eco_shift) $(call eco_first,$(1)) $(call eco_route,$(1),FLOW_ECO_ROUTE=0) $(OPENROAD) flow/eco.tcl && \
     $(call eco_env,$(1),func,5_3_eco_shift,5_3_eco) $(call eco_func,$(1)) $(call eco_route,$(1),FLOW_ECO_ROUTE_PENDING=1) $(OPENROAD) flow/eco.tcl,\
   $(if $(filter func,$(ECO_PASSES_$(1))),\
-    $(call eco_env,$(1),func,5_route,5_3_eco) $(call eco_first,$(1)) $(call eco_func,$(1)) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl,\
+    $(call eco_env,$(1),func,5_route,$(if $(ECO_SECOND_$(1)),5_3_eco_1,5_3_eco)) $(call eco_first,$(1)) $(call eco_func,$(1)) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl\
+    $(if $(ECO_SECOND_$(1)), && $(call eco_env,$(1),func,5_3_eco_1,5_3_eco) $(call eco_func,$(1)) $(eco_second) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl),\
     cp build/$(1)/5_route.odb build/$(1)/5_3_eco.odb))
 
 eco-%: route-%

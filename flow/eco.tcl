@@ -222,17 +222,110 @@ if {[info exists ::env(FLOW_ECO_CLOCK)] && $::env(FLOW_ECO_CLOCK) ne ""} {
 # hold path: on the top's thirteenth pass the slew repair put a buf_1 on a net that had no wires yet, which
 # the pass's route then made 0.496 pF long (setup -0.168 to -1.307 ns)
 set hold_only [expr {[info exists ::env(FLOW_ECO_HOLD_ONLY)] && $::env(FLOW_ECO_HOLD_ONLY) eq "1"}]
-if {!$hold_only && [string match *.func.sdc $::env(FLOW_ECO_SDC)]} {
+set functional [string match *.func.sdc $::env(FLOW_ECO_SDC)]
+# FLOW_ECO_SETUP_MARGIN: sign-off's extraction read the top's worst setup path 0.78 ns worse than the flow's
+set setup_options {}
+if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] && $::env(FLOW_ECO_SETUP_MARGIN) ne ""} {
+  lappend setup_options -setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
+}
+if {!$hold_only && $functional} {
   # a level may ask for slew and capacitance repair on the routed wires first (the top's crossbar wires)
   if {[info exists eco_repair_design] && $eco_repair_design} {
     repair_design
   }
-  # FLOW_ECO_SETUP_MARGIN: sign-off's extraction read the top's worst setup path 0.78 ns worse than the flow's
-  set setup_options {}
-  if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] && $::env(FLOW_ECO_SETUP_MARGIN) ne ""} {
-    lappend setup_options -setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
-  }
   repair_timing -setup -skip_last_gasp {*}$setup_options
+}
+
+# the output pins' capacitance limits (pF) of a macro's Liberty, by pin or bus name
+proc liberty_output_limits {lib} {
+  set file [open $lib r]
+  set limits {}
+  set name ""
+  set output 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(?:bus|pin)\s*\(\s*"?([^")]+)"?\s*\)} $line -> group]} {
+      set name $group
+      set output 0
+    } elseif {$name ne "" && [regexp {^\s*direction\s*:\s*output} $line]} {
+      set output 1
+    } elseif {$name ne "" && $output && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+      dict set limits $name $limit
+    }
+  }
+  close $file
+  return $limits
+}
+# a net's total capacitance at the slow corner (pF), from the timer's net report
+proc net_capacitance {name} {
+  sta::redirect_string_begin
+  report_net -scene slow -digits 5 $name
+  set report [sta::redirect_string_end]
+  if {![regexp {Total capacitance:\s*([0-9.eE+-]+)-([0-9.eE+-]+)} $report -> low high]} {
+    error "eco: no total capacitance in the net report of $name"
+  }
+  return [expr {max($low, $high)}]
+}
+# A buffer beside each SRAM output pin whose routed, extracted net comes within the margin (%) of the pin's own
+# capacitance limit: the fourteenth and fifteenth top passes left one and three DOUT pins over their 64 fF, on
+# nets of about 300 um to the crossbar's registers that the global-route repair had read under its margin.
+proc macro_output_drivers {cell margin} {
+  global sram_dir sram_corner
+  set block [ord::get_db_block]
+  set limits {}
+  set count 0
+  set read 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match RM_IHPSG13_* $master]} {
+      continue
+    }
+    if {![dict exists $limits $master]} {
+      dict set limits $master [liberty_output_limits $sram_dir/lib/${master}_$sram_corner(slow).lib]
+      if {![dict size [dict get $limits $master]]} {
+        error "eco: no output capacitance limit read from the slow Liberty of $master"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {} bus
+      if {![dict exists $limits $master $bus]} {
+        continue
+      }
+      set limit [dict get $limits $master $bus]
+      set total [net_capacitance [$net getName]]
+      incr read
+      if {$total <= $limit * (1.0 - $margin / 100.0)} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -location [list $x $y] \
+        -buffer_name macro_output_$count
+      puts [format "eco: %s/%s drives %.2f fF against %.0f fF, buffer beside it" [$inst getName] \
+        [[$iterm getMTerm] getName] [expr {$total * 1000}] [expr {$limit * 1000}]]
+      incr count
+    }
+  }
+  puts "eco: $read SRAM output nets read, $count buffers beside their pins"
+  if {!$read} {
+    error "eco: no SRAM output net read"
+  }
+}
+# FLOW_ECO_MACRO_OUTPUTS=1 asks for them, with the level's cell and margin (eco_macro_output_driver and _margin)
+if {$functional && [info exists ::env(FLOW_ECO_MACRO_OUTPUTS)] && $::env(FLOW_ECO_MACRO_OUTPUTS) eq "1"} {
+  macro_output_drivers $eco_macro_output_driver $eco_macro_output_margin
+}
+# FLOW_ECO_SIZE_SETUP=1: setup repair by sizing alone, which adds no net, so that each change is timed on the
+# routed wires of the nets it drives (the hold-only pass left the fourteenth route's worst path, through buf_1
+# and buf_2 placement buffers of fanout 7 and 8, at -0.123 ns)
+if {$functional && [info exists ::env(FLOW_ECO_SIZE_SETUP)] && $::env(FLOW_ECO_SIZE_SETUP) eq "1"} {
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_last_gasp \
+    {*}$setup_options
+  puts [format "eco: after sizing, setup %.3f ns" [worst max]]
 }
 # sign-off reads hold about 0.02 ns worse than this extraction, so the margin is twice the flow's
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent $hold_buffer_percent

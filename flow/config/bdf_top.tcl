@@ -122,3 +122,8 @@ set tie_beside_macro_pins 1
 # (x 2,100 to 2,300 um), on crossbar nets that cross the banks, where the global route had seen no congestion.
 set grt_macro_box_cells RM_IHPSG13_1P_512x64_c2_bm_bist
 set grt_macro_adjustments {TopMetal1 0.5}
+
+# ECO: the second functional pass puts a buffer beside each SRAM output pin whose routed net comes within 10% of
+# the pin's capacitance limit (flow/eco.tcl); the fifteenth pass left three DOUT pins at up to 67.47 fF against 64
+set eco_macro_output_driver sg13g2_buf_4
+set eco_macro_output_margin 10
