@@ -482,6 +482,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0 in the ECO's route and in sign-off's routing check; DRC and LVS clean
      - 1,141,143
      - signoff_bdf_top_15.rst
+   * - signoff-top-16
+     - bdf_top
+     - sixteenth pass: the fifteenth through the ECO's second functional pass (cd6ffcd: buffers beside 6 SRAM outputs, setup by sizing alone, hold); whole sign-off run, measurements, flat timing and scan shift
+     - 0 (lockup latches, which borrow time; met)
+     - 0
+     - +0.003 ns shift fast, +0.041 ns func fast (met)
+     - 0
+     - 0 in the ECO's route and in sign-off's routing check; DRC and LVS clean
+     - 1,142,990
+     - signoff_bdf_top_16.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

@@ -152,4 +152,4 @@ SCAN_NETLIST_bdf_top=build/bdf_top/6_final.v``)::
     total: 16 of 16 chains pass, 21754 flops
     SCAN SHIFT PASS
 
-runs/bdf_top_route.png is this pass's routed layout.
+The fourteenth pass's routed layout was runs/bdf_top_route.png until the sixteenth pass replaced it.

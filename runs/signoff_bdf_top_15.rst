@@ -150,8 +150,11 @@ of the pins at that stage alone cannot close it (a head build that put
 buffers ahead of the earlier pin at global route stopped on congestion in its
 setup round's incremental route, and was not run again).
 
-Scan shift on this pass's final netlist with the partition's
-(``make scan-sim``)::
+Scan shift with ``make scan-sim`` as first run here read the stitched
+netlists of the placement stage (the make file's default), not the final
+ones; the run on this pass's final netlist with the partition's (``make
+scan-sim SCAN_NETLIST_bdf_group=build/bdf_group/6_final.v
+SCAN_NETLIST_bdf_top=<this build>/bdf_top/6_final.v``) gave::
 
     total: 16 of 16 chains pass, 21754 flops
     SCAN SHIFT PASS

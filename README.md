@@ -20,42 +20,40 @@ empty build folder at commit 4d94a9c, passed again with the same figures to
 the picosecond (`runs/signoff_bdf_group_11.rst`). Release 1.0 carried its
 sixth build (`runs/release_bdf_group.rst`) and the top's sixth pass; the RTL
 of both levels is that of commit e2b072c. The top's best routed database is
-its fifteenth pass: the fourteenth route (flow of commit a51365b) through
-the hold-only ECO, built again from an empty top folder by the flow of
-commit c9e5025 with the same figures. Its whole sign-off run
-(signoff-top-15w, `runs/signoff_bdf_top_15.rst`) finds the route, DRC and
-LVS clean and passes clocks, levels and every functional check; what is
-open is setup -0.123 ns on one endpoint, hold -0.045 ns at fast on 4
-endpoints, 6 antenna nets and three SRAM outputs over their capacitance
-limit, and of the project's own measurements clk_core insertion, skew
-through the hierarchy and flat hold in scan shift. Every miss is in
-`signoff/pending` with its figure and cause. The table gives each figure
-with the run that made it, each recorded in `runs/`; the partition's
-column comes from its tenth build (signoff-10, repeated as signoff-11) and
-the top's from the fifteenth pass (signoff-top-15w and the measurements on
-the same build, commit c9e5025). Figures marked as estimates rest on
-placement or global-route parasitics.
+its sixteenth pass: the fourteenth route (flow of commit a51365b) through
+the ECO's two functional passes (commit cd6ffcd). Its whole sign-off run
+(signoff-top-16, `runs/signoff_bdf_top_16.rst`) meets setup and hold at
+every mode and corner, finds the route, DRC and LVS clean and passes
+clocks, levels and every functional check; what is open is one SRAM
+input's slew, one buffer's load and 3 antenna nets, and of the project's
+own measurements clk_core insertion, skew through the hierarchy and flat
+hold in scan shift. Every miss is in `signoff/pending` with its figure and
+cause. The table gives each figure with the run that made it, each
+recorded in `runs/`; the partition's column comes from its tenth build
+(signoff-10, repeated as signoff-11) and the top's from the sixteenth pass
+(signoff-top-16 and the measurements on the same build, commit cd6ffcd).
+Figures marked as estimates rest on placement or global-route parasitics.
 
 ## Targets and results
 
 | Target | Required | Partition `bdf_group` | Top `bdf_top` |
 |---|---|---|---|
-| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | -0.123 ns, 1 of 17,924 endpoints: the bank-5 arbiter's read-valid select into `u_bank5.u_macro/A_DIN[25]` (signoff-top-15w, open); -0.276 ns without the ECO (signoff-top-14) |
-| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | met at slow and typical; -0.045 ns fast on 4 endpoints (hclk to clk_core into the register file); no output hold miss (signoff-top-15w, open); without the ECO -0.092 ns fast on 123 endpoints (signoff-top-14) |
-| Hold-fixing cells | < 10% of std-cell area | 1.26%: 663 cells (crossing 45, macro pin 503, scan chain 9, other 106) (hold report, tenth build) | 1.78%: 2,793 cells (crossing 144, macro pin 24, scan chain 428, other 2,197) (measure, fifteenth pass) |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.08 ns, clk_dem 2.04 ns (measure, tenth build) | clk_core 5.264 ns at the top's registers (missed), hclk 4.872 ns; clk_dem 4.727 ns through the hierarchy (measure, fifteenth pass, open) |
-| Skew within a domain | 0.6 ns | clk_core 0.22 ns, clk_dem 0.47 ns (measure, tenth build) | clk_core 0.566 ns, hclk 0.134 ns at the top; clk_core 0.845 ns through the hierarchy against 0.8 (measure, fifteenth pass, open) |
-| Flat timing across the hierarchy | slack >= 0 | - | func setup -0.123 ns, func hold -0.045 ns at fast; shift hold -0.330 ns slow, -0.249 ns fast, on clk_dem-to-clk_core paths inside the partitions (measure-flat, fifteenth pass, open) |
+| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | met: 0 ns on the scan chains' lockup latches, which borrow time (signoff-top-16); -0.123 ns with the first ECO pass alone (signoff-top-16) |
+| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | met: +0.003 ns in scan shift at fast (`ahb_hrdata[8]`), +0.041 ns functional at fast (signoff-top-16); -0.045 ns with the first ECO pass alone (signoff-top-16) |
+| Hold-fixing cells | < 10% of std-cell area | 1.26%: 663 cells (crossing 45, macro pin 503, scan chain 9, other 106) (hold report, tenth build) | 1.88%: 2,966 cells, 21,526 um2 (crossing 1,343 um2, macro pin 181, scan chain 3,404, other 16,598) (measure, sixteenth pass) |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.08 ns, clk_dem 2.04 ns (measure, tenth build) | clk_core 5.306 ns at the top's registers (missed), hclk 4.867 ns; clk_dem 4.727 ns through the hierarchy (measure, sixteenth pass, open) |
+| Skew within a domain | 0.6 ns | clk_core 0.22 ns, clk_dem 0.47 ns (measure, tenth build) | clk_core 0.576 ns, hclk 0.132 ns at the top; clk_core 0.847 ns through the hierarchy against 0.8 (measure, sixteenth pass, open) |
+| Flat timing across the hierarchy | slack >= 0 | - | func: setup +0.045 ns, hold +0.041 ns at fast (pass at every corner); shift hold -0.364 ns slow, -0.262 ns fast, on clk_dem-to-clk_core paths inside the partitions (measure-flat, sixteenth pass, open) |
 | Partition outline | die 1,270,000 to 1,320,000 um2, 56%, 1.5:1 | 1,390.56 x 937.44 um, 1,303,567 um2, 56.1% after routing, 1.48:1 (signoff-10, measure) | - |
 | Channels between partitions | <= 25 um | - | 19.74 to 20.16 um (measure) |
-| Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-15w) |
-| Clock slew at typical | 150 ps | pass (signoff-10) | pass (signoff-top-15w) |
-| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | capacitance on 3 SRAM outputs (67.47 fF against 64), no slew miss; 6 antenna nets (signoff-top-15w, open); fourteenth pass 1 slew, 1 capacitance, 23 antenna nets |
-| DRC and LVS | clean | clean (signoff-10) | clean: no route violation, DRC and LVS clean (signoff-top-15w) |
-| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the signoff-11 build's final netlist with the fourteenth top pass's (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | SCAN SHIFT PASS, 16 of 16 chains, 21,754 flops on the fifteenth pass's final netlist (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
+| Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-16) |
+| Clock slew at typical | 150 ps | pass (signoff-10) | pass (signoff-top-16) |
+| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | slew on 1 SRAM input (0.610 ns against 0.595), capacitance on 1 placement buffer (331 fF against 300); 3 antenna nets (signoff-top-16, open); fifteenth pass 3 SRAM outputs over capacitance, 6 antenna nets |
+| DRC and LVS | clean | clean (signoff-10) | clean: no route violation, DRC and LVS clean (signoff-top-16) |
+| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the signoff-11 build's final netlist with the fourteenth top pass's (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | SCAN SHIFT PASS, 16 of 16 chains, 21,754 flops on the sixteenth pass's final netlist (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
-| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% by its own bench; coverage passes (release) | pass (signoff-top-15w) |
+| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% by its own bench; coverage passes (release) | pass (signoff-top-16) |
 | Cells | 16,000 partition, 15,000 top own | 18,452 (19,325 with buffers and ties) | 36,138 own at PENDING_DEPTH 16 (synthesis, open) |
 | Hand-off views | read back within 0.15 ns | within 0.052 ns at every mode and corner | within 0.081 ns at every mode and corner (runs/views.rst) |
 
@@ -74,31 +72,37 @@ a fresh clone, and at 84c2591 from a fresh clone).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-- The top is not signed off. Its fifteenth pass
-  (`runs/signoff_bdf_top_15.rst`, whole run signoff-top-15w) misses setup
-  by 0.123 ns on one endpoint (the bank-5 arbiter's read-valid select,
-  through placement buffers of fanout 7 and 8, one a buf_1) and hold by
-  0.045 ns at fast on 4 endpoints (hclk to clk_core into the register
-  file); 6 nets stay over the antenna ratio after the round of diodes on
-  the routed wires; three SRAM outputs exceed their 64 fF capacitance
-  limit (67.47 fF worst). What closed on the way: the ties of the SRAM
-  bit-mask pins stand beside their pins, the global route takes half of
-  TopMetal1's off-pitch tracks away over the bank column (route, DRC and
-  LVS clean since), and the ECO repairs hold alone (ECO_HOLD_ONLY), since
-  its third run with slew and setup repair took setup from -0.168 to
-  -1.307 ns (a buf_1 on a net that had no wires yet, routed to 0.496 pF;
-  `runs/route_bdf_top_13.rst`). TopMetal1 tracks at the layer's width plus
+- The top is not signed off. Its sixteenth pass
+  (`runs/signoff_bdf_top_16.rst`, whole run signoff-top-16) meets setup
+  and hold everywhere but leaves one SRAM input over its slew limit
+  (`u_bank2.u_macro/A_ADDR[8]`, 0.610 ns against 0.595), one placement
+  buf_1 of the crossbar on 331 fF against 300, and 3 nets over the antenna
+  ratio after the round of diodes on the routed wires. What closed on the
+  way: the ties of the SRAM bit-mask pins stand beside their pins, the
+  global route takes half of TopMetal1's off-pitch tracks away over the
+  bank column (route, DRC and LVS clean since), the ECO repairs hold
+  alone on its first pass (its third run with slew and setup repair had
+  taken setup from -0.168 to -1.307 ns: a buf_1 on a net that had no wires
+  yet, routed to 0.496 pF; `runs/route_bdf_top_13.rst`), and its second
+  pass sizes cells for setup and buffers SRAM outputs near their
+  capacitance limit, which took setup from -0.123 ns to met and the three
+  DOUT capacitance misses away. TopMetal1 tracks at the layer's width plus
   spacing were tried and not kept: the clock trees took longer ways round
   the column.
-- The top's clk_core insertion is 5.264 ns against 5.1 at the top's
-  registers (skew 0.566 ns, met) and its skew through the hierarchy 0.845
+- The top's clk_core insertion is 5.306 ns against 5.1 at the top's
+  registers (skew 0.576 ns, met) and its skew through the hierarchy 0.847
   ns against 0.8; the global route's balance raises every subtree to the
   99th percentile of the sinks, so insertion falls only with a faster
-  tree. Flat hold in scan shift misses by 0.330 ns on clk_dem-to-clk_core
+  tree. Flat hold in scan shift misses by 0.364 ns on clk_dem-to-clk_core
   paths inside the partitions, which the partition's own shift run passes:
-  the top's clk_dem pin of `u_group0` arrives 0.17 ns before its clk_core
-  pin, and the early derate on the top's clk_dem tree, which shares no
-  clock path with clk_core in scan shift, takes about 0.28 ns more.
+  on the same clock trees of the fifteenth pass, the top's clk_dem pin of
+  `u_group0` arrives 0.17 ns before its clk_core pin, and the early derate
+  on the top's clk_dem tree, which shares no clock path with clk_core in
+  scan shift, takes about 0.28 ns more (`runs/signoff_bdf_top_15.rst`).
+  One way to close it is to give the partition's shift constraints the
+  top's arrival window at its two clock pins, so that its own hold repair
+  covers these paths; that needs the partition built and signed off again
+  and the top rebuilt on its views, and was not started.
 - The top's own logic is 36,138 cells against the planned 15,000, at the
   smallest accepted pending-table depth. No function was cut.
 - The locked cells limits are twice the planned sizes (`signoff/pending`,
