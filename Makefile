@@ -161,6 +161,14 @@ ECO_SETUP_MARGIN_bdf_top := 0.2
 # (-0.123 ns both), so the margin covers only the wires that its own reroute changes.
 ECO_SECOND_bdf_top := 1
 eco_second = FLOW_ECO_SIZE_SETUP=1 FLOW_ECO_MACRO_OUTPUTS=1 FLOW_ECO_SETUP_MARGIN=0.1
+# With ECO_THIRD a third functional pass upsizes the drivers of pins over their slew or capacitance limit, one size
+# at a time, and repairs hold: the second pass on the fifteenth route left one SRAM input's slew and one buffer's
+# load over their limits (sixteenth pass). On the sixteenth pass it upsized those two drivers and fixed both, but
+# its detailed route of every wire from the guides put another SRAM output at 65.13 fF, setup back to -0.106 ns
+# on the bank-5 read-valid path and 4 nets over the antenna ratio (runs/signoff_bdf_top_16.rst, signoff-top-17),
+# so it is off and the sixteenth pass stays the top's database.
+ECO_THIRD_bdf_top :=
+eco_third = FLOW_ECO_SIZE_ELECTRICAL=1
 eco_first = $(if $(ECO_CLOCK_$(1)),FLOW_ECO_CLOCK="$(ECO_CLOCK_$(1))")
 # ECO_HOLD_ONLY makes the functional pass repair hold alone (no slew, capacitance or setup repair)
 eco_func = $(if $(ECO_SCAN_FREE_$(1)),BDF_SCAN_FREE=1) $(if $(ECO_SETUP_MARGIN_$(1)),FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1))) \
@@ -177,7 +185,8 @@ eco_passes = $(if $(filter shift,$(ECO_PASSES_$(1))),\
     $(call eco_env,$(1),func,5_3_eco_shift,5_3_eco) $(call eco_func,$(1)) $(call eco_route,$(1),FLOW_ECO_ROUTE_PENDING=1) $(OPENROAD) flow/eco.tcl,\
   $(if $(filter func,$(ECO_PASSES_$(1))),\
     $(call eco_env,$(1),func,5_route,$(if $(ECO_SECOND_$(1)),5_3_eco_1,5_3_eco)) $(call eco_first,$(1)) $(call eco_func,$(1)) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl\
-    $(if $(ECO_SECOND_$(1)), && $(call eco_env,$(1),func,5_3_eco_1,5_3_eco) $(call eco_func,$(1)) $(eco_second) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl),\
+    $(if $(ECO_SECOND_$(1)), && $(call eco_env,$(1),func,5_3_eco_1,$(if $(ECO_THIRD_$(1)),5_3_eco_2,5_3_eco)) $(call eco_func,$(1)) $(eco_second) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl)\
+    $(if $(ECO_THIRD_$(1)), && $(call eco_env,$(1),func,5_3_eco_2,5_3_eco) $(call eco_func,$(1)) $(eco_third) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl),\
     cp build/$(1)/5_route.odb build/$(1)/5_3_eco.odb))
 
 eco-%: route-%

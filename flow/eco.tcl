@@ -319,6 +319,93 @@ proc macro_output_drivers {cell margin} {
 if {$functional && [info exists ::env(FLOW_ECO_MACRO_OUTPUTS)] && $::env(FLOW_ECO_MACRO_OUTPUTS) eq "1"} {
   macro_output_drivers $eco_macro_output_driver $eco_macro_output_margin
 }
+# FLOW_ECO_SIZE_ELECTRICAL=1: each driver of a pin over its slew or capacitance limit at slow is upsized within its
+# cell family, one size at a time, until the timer reads no miss at the pin; no net is added, so each step is timed
+# on the routed wires. The sixteenth top pass left a placement buf_1 of the crossbar on 331 fF (limit 300) and
+# the driver of u_bank2's A_ADDR[8] at 0.610 ns of slew (limit 0.595), where the kit's larger buffers allow
+# twice the load a size.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scene slow
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "eco: unparsed line in the slew and capacitance report: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc pin_driver {name} {
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    # the database may keep escapes before brackets
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance for pin $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $name"
+  }
+  if {[$iterm isOutputSignal]} {
+    return $inst
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "eco: no driver of $name among cells"
+}
+proc size_electrical {} {
+  set db [ord::get_db]
+  set resized 0
+  for {set step 0} {$step < 4} {incr step} {
+    set pins [electrical_violators]
+    puts "eco: [llength $pins] pins over their slew or capacitance limit at slow: [lrange $pins 0 9]"
+    if {![llength $pins]} {
+      break
+    }
+    set changed 0
+    foreach pin $pins {
+      set inst [pin_driver $pin]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+        puts "eco: $pin: driver [$inst getName] ($master) has no larger size"
+        continue
+      }
+      set larger ""
+      foreach next {2 4 8 16} {
+        if {$next > $size && [$db findMaster ${family}_$next] ne "NULL"} {
+          set larger ${family}_$next
+          break
+        }
+      }
+      if {$larger eq ""} {
+        puts "eco: $pin: driver [$inst getName] ($master) has no larger size"
+        continue
+      }
+      replace_cell [$inst getName] $larger
+      puts "eco: $pin: driver [$inst getName] from $master to $larger"
+      incr changed
+      incr resized
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts "eco: $resized drivers upsized for slew and capacitance"
+}
+if {$functional && [info exists ::env(FLOW_ECO_SIZE_ELECTRICAL)] && $::env(FLOW_ECO_SIZE_ELECTRICAL) eq "1"} {
+  size_electrical
+}
 # FLOW_ECO_SIZE_SETUP=1: setup repair by sizing alone, which adds no net, so that each change is timed on the
 # routed wires of the nets it drives (the hold-only pass left the fourteenth route's worst path, through buf_1
 # and buf_2 placement buffers of fanout 7 and 8, at -0.123 ns)

@@ -114,3 +114,44 @@ SCAN_NETLIST_bdf_top=build/bdf_top/6_final.v``)::
     SCAN SHIFT PASS
 
 runs/bdf_top_route.png is this pass's routed layout.
+
+A third ECO pass on this database (signoff-top-17, not kept)
+-------------------------------------------------------------
+
+The ECO's third functional pass (``ECO_THIRD``, working copy of commit
+95ff939 with the sizing step of the next commit): each driver of a pin over
+its slew or capacitance limit at slow upsized one size at a time on the
+routed wires, then hold repair, the incremental global route and a detailed
+route of every wire from the guides with its round of diodes. Run by hand in
+a build folder of its own on this pass's database, final stage as the make
+file runs it, then ``signoff run signoff/bdf_top.toml --only
+electrical,slack,antenna,routing,parasitics,corners -j 8 --out
+build/signoff/bdf_top_17``::
+
+    eco: 2 pins over their slew or capacitance limit at slow: {u_bank2.u_macro/A_ADDR[8]} u_crossbar/place30930/X
+    eco: u_bank2.u_macro/A_ADDR[8]: driver u_crossbar/_17267_ from sg13g2_nand2_1 to sg13g2_nand2_2
+    eco: u_crossbar/place30930/X: driver u_crossbar/place30930 from sg13g2_buf_1 to sg13g2_buf_2
+    eco: 0 pins over their slew or capacitance limit at slow:
+    eco: 58 cells added, 93 moved, 255 nets changed
+    eco: after, bdf_top.func.sdc: hold 0.066 ns (0 endpoints), setup -0.106 ns
+    final: 64449 standard cells, 1143792 um2, of which 3024 hold cells, 21947 um2 (1.92%)
+
+    OPEN  antenna      0 of 1 items passed, 150 s
+            fail nets: 4 nets break an antenna rule: cfg_wdata[6] on Metal4 at place31275/A (ratio 200.49, at most 200.00), g_link[3].u_receive/net29401 on Metal4 at g_link[3].u_receive/_1153_/B (ratio 314.30, at most 200.00), net28857 on Metal2 at g_port[0].u_port/dec_snr[3]_reg/D (ratio 496.42, at most 200.00) and 1 more
+    OPEN  electrical   17 of 19 items passed, 233 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank6.u_macro/A_DOUT[44] 65.13 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_bank6.u_macro/A_DOUT[44] 65.13 fF (at most 64)
+    PASS  parasitics   3 of 3 items passed, 235 s
+    FAIL  slack        35 of 36 items passed, 236 s
+            fail setup/func/slow_1p08V_125C: -0.10576 ns (at least 0), g_port[3].u_port/read_valid_reg/Q to u_bank5.u_macro/A_DIN[25]; 1 of 17924 endpoints miss, by 0.1058 ns in all
+    PASS  corners      12 of 12 items passed, 238 s
+    PASS  routing      6 of 6 items passed, 378 s
+
+The two misses it was aimed at are gone, but each ECO pass routes every
+signal wire again from the guides, and this one moved the bank-5
+read-valid path back to -0.106 ns, another SRAM output over its limit and
+the antenna nets from 3 to 4. The pass is off by default (``ECO_THIRD``
+empty); the sixteenth pass stays the top's database. A detailed route of
+only the changed nets would keep the rest of the wires; the router
+stopped on non-orthogonal wires when that was tried on an early pass (the
+comment in flow/eco.tcl), and it was not tried again.
