@@ -492,6 +492,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0 in the ECO's route and in sign-off's routing check; DRC and LVS clean
      - 1,142,990
      - signoff_bdf_top_16.rst
+   * - signoff-top-17
+     - bdf_top
+     - seventeenth pass: the sixteenth through a third ECO pass sizing the drivers of its two electrical misses (ECO_THIRD, 3521578); partial sign-off run; not kept
+     - -0.106 (clk_core, read-valid select into bank 5, 1 endpoint)
+     - -0.106
+     - +0.009 ns
+     - 0
+     - 0 in the ECO's route and in sign-off's routing check (drc not run)
+     - 1,143,792
+     - signoff_bdf_top_16.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

@@ -86,7 +86,10 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   yet, routed to 0.496 pF; `runs/route_bdf_top_13.rst`), and its second
   pass sizes cells for setup and buffers SRAM outputs near their
   capacitance limit, which took setup from -0.123 ns to met and the three
-  DOUT capacitance misses away. TopMetal1 tracks at the layer's width plus
+  DOUT capacitance misses away. A third pass that upsized the drivers of
+  the two electrical misses fixed them, but its route of every wire from
+  the guides took setup back to -0.106 ns (signoff-top-17), so it is off.
+  TopMetal1 tracks at the layer's width plus
   spacing were tried and not kept: the clock trees took longer ways round
   the column.
 - The top's clk_core insertion is 5.306 ns against 5.1 at the top's
