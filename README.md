@@ -68,7 +68,8 @@ both final netlists; the partition at its outline, signed off and passing
 the release bars; the hand-off views of both levels and their read-back;
 the hold report by cause (both levels under 10%); CI (`make ci`, 8 passed, 0
 failed at commit d5826fb, again at 0ed7421, at a03c2ea, and at 18979ea from
-a fresh clone, and at 84c2591 from a fresh clone).
+a fresh clone, at 84c2591 and at 95ff939 from a fresh clone with an empty
+home folder).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
@@ -139,8 +140,11 @@ both levels and the floorplan and scan check, and ends with a line
 Other targets: `make place-bdf_group`, `make place-bdf_top`, `make scan-sim`,
 `make fourstate`, and `make signoff`, which rebuilds every level from a clean
 checkout, writes the hand-off views and runs sign-off, the project's own
-scripts and the hold report (outside CI). The top's ECO is a hold-only functional pass on the routed wires;
-`make ECO_PASSES_bdf_top= final-bdf_top` takes the route as it is. At eight
+scripts and the hold report (outside CI). The top's ECO is two functional
+passes on the routed wires, the first repairing hold alone, the second
+buffering SRAM outputs near their capacitance limit and sizing for setup
+as well (`ECO_SECOND`); `make ECO_PASSES_bdf_top= final-bdf_top` takes the
+route as it is. Each ECO pass takes about 35 minutes on the top. At eight
 threads on an unshared 15-core machine the partition takes about 10 minutes
 to its views and a whole sign-off run of it 20 minutes at six threads; the
 top's fourteenth pass took about an hour from synthesis to GDS (global route
