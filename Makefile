@@ -161,14 +161,6 @@ ECO_SETUP_MARGIN_bdf_top := 0.2
 # (-0.123 ns both), so the margin covers only the wires that its own reroute changes.
 ECO_SECOND_bdf_top := 1
 eco_second = FLOW_ECO_SIZE_SETUP=1 FLOW_ECO_MACRO_OUTPUTS=1 FLOW_ECO_SETUP_MARGIN=0.1
-# With ECO_THIRD a third functional pass upsizes the drivers of pins over their slew or capacitance limit, one size
-# at a time, and repairs hold: the second pass on the fifteenth route left one SRAM input's slew and one buffer's
-# load over their limits (sixteenth pass). On the sixteenth pass it upsized those two drivers and fixed both, but
-# its detailed route of every wire from the guides put another SRAM output at 65.13 fF, setup back to -0.106 ns
-# on the bank-5 read-valid path and 4 nets over the antenna ratio (runs/signoff_bdf_top_16.rst, signoff-top-17),
-# so it is off and the sixteenth pass stays the top's database.
-ECO_THIRD_bdf_top :=
-eco_third = FLOW_ECO_SIZE_ELECTRICAL=1
 eco_first = $(if $(ECO_CLOCK_$(1)),FLOW_ECO_CLOCK="$(ECO_CLOCK_$(1))")
 # ECO_HOLD_ONLY makes the functional pass repair hold alone (no slew, capacitance or setup repair)
 eco_func = $(if $(ECO_SCAN_FREE_$(1)),BDF_SCAN_FREE=1) $(if $(ECO_SETUP_MARGIN_$(1)),FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1))) \
@@ -185,24 +177,40 @@ eco_passes = $(if $(filter shift,$(ECO_PASSES_$(1))),\
     $(call eco_env,$(1),func,5_3_eco_shift,5_3_eco) $(call eco_func,$(1)) $(call eco_route,$(1),FLOW_ECO_ROUTE_PENDING=1) $(OPENROAD) flow/eco.tcl,\
   $(if $(filter func,$(ECO_PASSES_$(1))),\
     $(call eco_env,$(1),func,5_route,$(if $(ECO_SECOND_$(1)),5_3_eco_1,5_3_eco)) $(call eco_first,$(1)) $(call eco_func,$(1)) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl\
-    $(if $(ECO_SECOND_$(1)), && $(call eco_env,$(1),func,5_3_eco_1,$(if $(ECO_THIRD_$(1)),5_3_eco_2,5_3_eco)) $(call eco_func,$(1)) $(eco_second) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl)\
-    $(if $(ECO_THIRD_$(1)), && $(call eco_env,$(1),func,5_3_eco_2,5_3_eco) $(call eco_func,$(1)) $(eco_third) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl),\
+    $(if $(ECO_SECOND_$(1)), && $(call eco_env,$(1),func,5_3_eco_1,5_3_eco) $(call eco_func,$(1)) $(eco_second) $(call eco_route,$(1),) $(OPENROAD) flow/eco.tcl),\
     cp build/$(1)/5_route.odb build/$(1)/5_3_eco.odb))
 
 eco-%: route-%
 	@$(STAGE) eco-$* build/$*/logs/5_3_eco.log \
-	  -i "build/$*/5_route.odb constraints/$*.shift.sdc $(call sdc_files,$*) flow/eco.tcl flow/clock_repeaters.tcl flow/timing_setup.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -i "build/$*/5_route.odb constraints/$*.shift.sdc $(call sdc_files,$*) flow/eco.tcl flow/eco_procs.tcl flow/clock_repeaters.tcl flow/timing_setup.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
 	  -o build/$*/5_3_eco.odb \
 	  -- sh -c '$(call eco_passes,$*)'
 	@grep -h "^eco:\|Total number of violations" build/$*/logs/5_3_eco.log | tail -4
 
+# With FIX a level's routed database goes through an electrical and antenna repair that keeps every wire it does not
+# change (flow/eco_fix.tcl): each ECO pass routes every wire again from the guides, and on the top the third such
+# pass, which upsized the two drivers over their limits on the sixteenth pass, fixed them but took setup from 0
+# to -0.106 ns and put another SRAM output over its capacitance limit (signoff-top-17).
+FIX_bdf_top := 1
+final_in = build/$(1)/$(if $(FIX_$(1)),5_4_fix,5_3_eco).odb
+
+fix-%: eco-%
+	@$(STAGE) fix-$* build/$*/logs/5_4_fix.log \
+	  -i "build/$*/5_3_eco.odb $(call sdc_files,$*) flow/eco_fix.tcl flow/eco_procs.tcl flow/timing_setup.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -o build/$*/5_4_fix.odb \
+	  -- sh -c '$(call env,$*) FLOW_CORNERS="slow typ fast" FLOW_FIX_IN=build/$*/5_3_eco.odb FLOW_FIX_STEP=parasitics \
+	    $(OPENROAD) flow/eco_fix.tcl && \
+	    $(call env,$*) FLOW_CORNERS="slow typ fast" FLOW_FIX_IN=build/$*/5_3_eco.odb FLOW_FIX_OUT=build/$*/5_4_fix.odb \
+	    $(if $(call route_iter,$*),FLOW_DRT_END_ITER=$(call route_iter,$*)) $(OPENROAD) flow/eco_fix.tcl'
+	@grep -h "^fix:" build/$*/logs/5_4_fix.log
+
 # database, DEF, netlist and SPEF, a timing report at slow and at fast, the GDS and a picture
-final-bdf_top: views-bdf_group
+final-bdf_top: views-bdf_group fix-bdf_top
 final-%: eco-%
 	@$(STAGE) final-$* build/$*/logs/6_final.log \
-	  -i "build/$*/5_3_eco.odb $(call sdc_files,$*) flow/final.tcl flow/timing_setup.tcl flow/timing_report.tcl flow/gds.py flow/image.tcl $(KIT) flow/config/$*.tcl $(views_$*) $(call gds_inputs,$*)" \
+	  -i "$(call final_in,$*) $(call sdc_files,$*) flow/final.tcl flow/timing_setup.tcl flow/timing_report.tcl flow/gds.py flow/image.tcl $(KIT) flow/config/$*.tcl $(views_$*) $(call gds_inputs,$*)" \
 	  -o "build/$*/6_final.odb build/$*/6_final.gds $(CORNERS:%=build/$*/6_final_%.spef) build/$*/reports/route_timing.rpt build/$*/reports/route.png" \
-	  -- sh -c '$(call env,$*) FLOW_CORNER=slow $(OPENROAD) flow/final.tcl && \
+	  -- sh -c '$(call env,$*)$(if $(FIX_$*), FLOW_FINAL_IN=$(call final_in,$*)) FLOW_CORNER=slow $(OPENROAD) flow/final.tcl && \
 	    $(call env,$*) FLOW_CORNER=fast $(OPENROAD) flow/final.tcl && \
 	    cat build/$*/reports/route_timing_slow.rpt build/$*/reports/route_timing_fast.rpt > build/$*/reports/route_timing.rpt && \
 	    klayout -zz -r flow/gds.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \

@@ -7,22 +7,9 @@
 source flow/load.tcl
 read_db $::env(FLOW_ECO_IN)
 source flow/setup.tcl
+source flow/eco_procs.tcl
 set block [ord::get_db_block]
 
-# A net left with no pin at all would keep its wires, which the SPEF then writes without connections and
-# cannot read back, so any such net goes. The top's passes found none (eco: 0 nets without pins removed); the
-# unreadable entries they met came from nets whose wires reach none of their pins (spef_without_unconnected).
-proc drop_dangling_nets {block} {
-  set dropped 0
-  foreach net [$block getNets] {
-    if {[lsearch {SIGNAL CLOCK} [$net getSigType]] >= 0 && [llength [$net getITerms]] == 0 &&
-        [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-      incr dropped
-    }
-  }
-  puts "eco: $dropped nets without pins removed"
-}
 drop_dangling_nets $block
 set ::clock_tree_built 1
 foreach {layer adjustment} $grt_adjustments {
@@ -33,85 +20,7 @@ set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_laye
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
 # parasitics of the routed wires, read into every corner
-extract_parasitics -ext_model_file $rcx_rules
-file mkdir $out/eco
-write_spef $out/eco/routed.spef
-# After the shift pass a few nets (four: output ports behind hold buffers, and their neighbours) kept wires that
-# reach none of their pins; the extraction writes them without connections, which read_spef refuses (STA-1670).
-# Such nets lose their wires and their entries, and are timed like the other nets without wires.
-proc spef_without_unconnected {path checked} {
-  set in [open $path]
-  set out [open $checked w]
-  set names {}
-  set dropped {}
-  set section ""
-  set block {}
-  set pins 0
-  while {[gets $in line] >= 0} {
-    if {[string match "\*NAME_MAP*" $line]} {
-      set section map
-    } elseif {[string match "\*PORTS*" $line]} {
-      set section ""
-    } elseif {[string match "\*D_NET *" $line]} {
-      set section net
-      set block [list $line]
-      set pins 0
-      continue
-    }
-    if {$section eq "map" && [regexp {^(\*[0-9]+) (.*)$} $line - index name]} {
-      dict set names $index $name
-    }
-    if {$section eq "net"} {
-      lappend block $line
-      if {[regexp {^\*[IP] } $line]} {
-        incr pins
-      } elseif {[string match "\*CAP*" $line]} {
-        set section [expr {$pins ? "keep" : "drop"}]
-        if {$pins} {
-          puts $out [join $block "\n"]
-        } else {
-          set index [lindex [lindex $block 0] 1]
-          lappend dropped [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
-        }
-      }
-      continue
-    }
-    if {$section eq "drop"} {
-      if {[string match "\*END*" $line]} {
-        set section ""
-      }
-      continue
-    }
-    if {$section eq "keep" && [string match "\*END*" $line]} {
-      set section ""
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  return $dropped
-}
-set unconnected [spef_without_unconnected $out/eco/routed.spef $out/eco/routed_checked.spef]
-# the database keeps the escapes before brackets and drops the others
-set unconnected_names {}
-foreach spef_name $unconnected {
-  set name [regsub -all {\\([^][])} $spef_name {\1}]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $spef_name]]
-  }
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "eco: net $spef_name, written without connections, has no wire to remove"
-  }
-  odb::dbWire_destroy [$net getWire]
-  lappend unconnected_names [$net getName]
-}
-set unconnected $unconnected_names
-puts "eco: [llength $unconnected] nets with wires that reach none of their pins lost their wires: [lrange $unconnected 0 9]"
-foreach lib_corner $corners {
-  corner_spef $out/eco/routed_checked.spef $out/eco/routed_$lib_corner.spef $lib_corner
-  read_spef -corner $lib_corner $out/eco/routed_$lib_corner.spef
-}
+set unconnected [routed_parasitics routed]
 
 # Nets without wires (touched by an earlier pass, or new here) have no parasitics: each gets its pins' half
 # perimeter, 10% longer, at the platform's wire capacitance (set_wire_rc: 0.173 fF/um signal, 0.145 clock) as
@@ -163,14 +72,6 @@ proc clear_unrouted_loads {} {
   set unrouted_loads {}
 }
 
-proc worst {delay} {
-  set paths [find_timing_paths -path_delay $delay -sort_by_slack]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "nan"}]
-}
-proc misses {delay} {
-  return [llength [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
-                     -slack_max 0.0]]
-}
 
 read_sdc $::env(FLOW_ECO_SDC)
 source flow/timing_setup.tcl
@@ -179,17 +80,6 @@ puts [format "eco: before, %s: hold %.3f ns (%d endpoints), setup %.3f ns" \
   [file tail $::env(FLOW_ECO_SDC)] [worst min] [misses min] [worst max]]
 
 # each signal net's pins, with their cells' places, before the repair
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -318,93 +208,6 @@ proc macro_output_drivers {cell margin} {
 # FLOW_ECO_MACRO_OUTPUTS=1 asks for them, with the level's cell and margin (eco_macro_output_driver and _margin)
 if {$functional && [info exists ::env(FLOW_ECO_MACRO_OUTPUTS)] && $::env(FLOW_ECO_MACRO_OUTPUTS) eq "1"} {
   macro_output_drivers $eco_macro_output_driver $eco_macro_output_margin
-}
-# FLOW_ECO_SIZE_ELECTRICAL=1: each driver of a pin over its slew or capacitance limit at slow is upsized within its
-# cell family, one size at a time, until the timer reads no miss at the pin; no net is added, so each step is timed
-# on the routed wires. The sixteenth top pass left a placement buf_1 of the crossbar on 331 fF (limit 300) and
-# the driver of u_bank2's A_ADDR[8] at 0.610 ns of slew (limit 0.595), where the kit's larger buffers allow
-# twice the load a size.
-proc electrical_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -scene slow
-  set report [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-      lappend pins $pin
-    } elseif {[string match "*VIOLATED*" $line]} {
-      error "eco: unparsed line in the slew and capacitance report: $line"
-    }
-  }
-  return [lsort -unique $pins]
-}
-proc pin_driver {name} {
-  set block [ord::get_db_block]
-  set split [string last / $name]
-  set inst_name [string range $name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    # the database may keep escapes before brackets
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance for pin $name"
-  }
-  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "eco: no pin $name"
-  }
-  if {[$iterm isOutputSignal]} {
-    return $inst
-  }
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  error "eco: no driver of $name among cells"
-}
-proc size_electrical {} {
-  set db [ord::get_db]
-  set resized 0
-  for {set step 0} {$step < 4} {incr step} {
-    set pins [electrical_violators]
-    puts "eco: [llength $pins] pins over their slew or capacitance limit at slow: [lrange $pins 0 9]"
-    if {![llength $pins]} {
-      break
-    }
-    set changed 0
-    foreach pin $pins {
-      set inst [pin_driver $pin]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
-        puts "eco: $pin: driver [$inst getName] ($master) has no larger size"
-        continue
-      }
-      set larger ""
-      foreach next {2 4 8 16} {
-        if {$next > $size && [$db findMaster ${family}_$next] ne "NULL"} {
-          set larger ${family}_$next
-          break
-        }
-      }
-      if {$larger eq ""} {
-        puts "eco: $pin: driver [$inst getName] ($master) has no larger size"
-        continue
-      }
-      replace_cell [$inst getName] $larger
-      puts "eco: $pin: driver [$inst getName] from $master to $larger"
-      incr changed
-      incr resized
-    }
-    if {!$changed} {
-      break
-    }
-  }
-  puts "eco: $resized drivers upsized for slew and capacitance"
-}
-if {$functional && [info exists ::env(FLOW_ECO_SIZE_ELECTRICAL)] && $::env(FLOW_ECO_SIZE_ELECTRICAL) eq "1"} {
-  size_electrical
 }
 # FLOW_ECO_SIZE_SETUP=1: setup repair by sizing alone, which adds no net, so that each change is timed on the
 # routed wires of the nets it drives (the hold-only pass left the fourteenth route's worst path, through buf_1

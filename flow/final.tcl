@@ -1,5 +1,7 @@
 source flow/load.tcl
-read_db $out/[expr {$corner eq "slow" ? "5_3_eco.odb" : "6_final.odb"}]
+# FLOW_FINAL_IN: the routed database to finish, by default the ECO stage's
+set final_in [expr {[info exists ::env(FLOW_FINAL_IN)] ? $::env(FLOW_FINAL_IN) : "$out/5_3_eco.odb"}]
+read_db [expr {$corner eq "slow" ? $final_in : "$out/6_final.odb"}]
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
