@@ -46,7 +46,10 @@ Clocks and resets
        synchronously to ``hclk``; resets the AHB slave only
 
 Any reset may be asserted alone. The outcome of each is given under
-"Reset of one domain" below.
+"Reset of one domain" below. ``clk_core`` may be stopped while
+``rst_core_n`` is low, because the assertion reaches every ``clk_core``
+register without a clock edge. The release then takes effect two edges after
+the clock runs again.
 
 Partition ports
 ---------------

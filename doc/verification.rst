@@ -40,6 +40,17 @@ Testbenches
    * - ahb
      - reset values of the registers and AHB-Lite transfers
 
+The last part of reset_core holds ``clk_core`` and ``hclk`` low through a
+whole ``rst_core_n`` pulse of 300 ns and for about 12 us after it, while
+symbols keep arriving. Only an asynchronous assertion can then reset the
+``clk_core`` logic of either level (Interface, Clocks and resets). A write of
+each group's ``CTRL`` lands while long bursts are in their bodies, so a
+configuration copy is waiting when the reset comes. The run checks that ``dec_valid`` is low
+1 ns after the assertion, that the counters read zero once the clock runs
+again, and that the short bursts played while it was stopped are never
+detected, sent or delivered, because detection stays off until the copy taken
+after the reset (Interface, Configuration copy and Reset of one domain).
+
 ``tb/bdf_group_tb.sv`` drives one partition at its own ports with clk_dem at
 two phases against clk_core. Every run passes from zero, all-ones and random
 initial register states. Assertions in the RTL check that a grant reaches its
@@ -137,11 +148,22 @@ runs, except where stated.
 In the partition's third whole sign-off run the tool's proof found mutant 1
 equivalent (no output changes under any inputs) and drew another in its
 place; in the fourth run that proof did not finish and mutant 1 stood as a
-survivor. The check passed in both runs, with the partition bench counted;
-by the design's own bench alone (the top's bench, through ``dut.u_group0``),
+survivor. The check passed in both runs, with the partition bench counted.
+By the design's own bench alone (the top's bench, through ``dut.u_group0``),
 which binds at a release, it caught 25 of 30
-(83.3%) in the fourth run, under the 26 that a release needs. No test aimed
-at mutant 1 has been written yet; it stays listed until one catches it.
+(83.3%) in the fourth run, under the 26 that a release needs, because mutant
+14 (``u_core_reset.stage2`` of the partition without its reset) was caught
+only by the partition bench, which sees ``bst_valid`` at the partition's
+ports just after ``rst_core_n`` falls.
+
+The stopped-clock part of the reset_core run now catches mutant 14 from the
+top's ports. With the mutant, the partition's ``clk_core`` side keeps its
+state until the clock runs again, its ``clk_dem`` side takes the copy that
+was waiting, and the group detects and later sends the bursts played while the
+clock was stopped. A run of design, bench and mutants on this bench gives
+26 of 30 (86.7%) in all and 19 of 20 (95.0%) in control logic by the design's
+own bench alone. No test aimed at mutant 1 has been written, and it stays
+listed until one catches it.
 
 Mutants 7 and 17 would be caught if the interface fixed link data at zero
 between words and defined how soon a released buffer may take the next

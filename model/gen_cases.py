@@ -52,6 +52,7 @@ OP_AHB_OTHER = 0x16
 OP_WATCHDOG = 0x17
 OP_IDLE_CHECK = 0x18
 OP_ORDER_RELEASE = 0x19
+OP_CORE_HOLD = 0x1A
 OP_END = 0x1F
 OP_ARG = 0x00
 
@@ -771,10 +772,48 @@ def case_reset_core():
             case.burst(group, [F_SHORT, F_TINY, F_MID][k], 120 + term % 20)
             term += 1
     case.align(40)
+    epoch2_end = case.cycle
+
+    # core clock stopped through a whole reset, with a copy waiting behind long bodies
+    case.noise(0, 800)
+    case.align()
+    longs = []
+    for group in range(GROUPS):
+        case.noise(group, 2 * group)
+        longs.append(case.burst(group, F_LONG, 120 + term % 20))
+        term += 1
+    write_at = max(r["slot"] for r in longs) + 80
+    hold_at = write_at + 100
+    case.noise(0, hold_at + 150 - case.cycle)
+    case.align()
+
+    # played while the core clock is stopped, so never detected
+    for group in range(GROUPS):
+        case.noise(group, 3 * group)
+        rec = case.burst(group, F_SHORT, 120 + term % 20)
+        rec["undetected"] = True
+        term += 1
+    case.align(100)
+    resume_at = case.cycle
+    case.align(700)
+    reconfig3_at = case.cycle
+    case.epoch = 3
+    configs.append([standard_config(case.rng, STANDARD) for _ in range(GROUPS)])
+    for group in range(GROUPS):
+        case.set_config(group, configs[2][group], cycle=reconfig3_at + 650)
+    case.noise(0, 700)
+    case.align()
+    for group in range(GROUPS):
+        for k in range(2):
+            case.burst(group, [F_MID, F_SHORT][k], 120 + term % 20)
+            term += 1
+    case.align(40)
 
     for event in events:
         case.blackouts.append((event["at"], event["at"] + 60))
+    case.blackouts.append((hold_at, resume_at + 60))
     lost = [(event["at"] - 700, event["at"] + 200) for event in events]
+    lost.append((epoch2_end, resume_at + 60))
     case.build(lost_windows=lost)
 
     case.play()
@@ -802,9 +841,34 @@ def case_reset_core():
         case.wait_sym(reconfig + 640)
         for group in range(GROUPS):
             case.poll(group_addr(group, G_STATUS), 0x1, 0x3)
+    case.wait_sym(epoch2_end)
+    case.drain(upto=epoch2_end)
+    case.accounts(2, last_snr=case.last_snr(2))
+
+    case.wait_sym(write_at)
+    for group in range(GROUPS):
+        case.write(group_addr(group, G_CTRL), 1)
+    case.wait_sym(hold_at)
+    case.op(OP_CORE_HOLD, 300, resume_at)
+    case.wait_core(400)
+    case.op(OP_IDLE_CHECK)
+    case.read(TOP_CTRL, 0)
+    case.read(TOP_RECEIVED, 0)
+    for group in range(GROUPS):
+        case.read(group_addr(group, G_CTRL), 0)
+        case.read(group_addr(group, G_DETECTED), 0)
+        case.read(group_addr(group, G_SENT), 0)
+    case.wait_sym(reconfig3_at)
+    for group in range(GROUPS):
+        for register, value in configs[2][group].register_writes():
+            case.write(group_addr(group, register), value)
+    case.write(TOP_CTRL, 1)
+    case.wait_sym(reconfig3_at + 640)
+    for group in range(GROUPS):
+        case.poll(group_addr(group, G_STATUS), 0x1, 0x3)
     case.wait_sym(case.cycle - 1)
     case.drain()
-    case.accounts(2, last_snr=case.last_snr(2))
+    case.accounts(3, last_snr=case.last_snr(3))
     case.end()
     return case
 

@@ -41,6 +41,7 @@ module bdf_tb;
   localparam logic [7:0] OP_WATCHDOG      = 8'h17;
   localparam logic [7:0] OP_IDLE_CHECK    = 8'h18;
   localparam logic [7:0] OP_ORDER_RELEASE = 8'h19;
+  localparam logic [7:0] OP_CORE_HOLD     = 8'h1A;
   localparam logic [7:0] OP_END           = 8'h1F;
 
   localparam logic [15:0] A_CTRL       = 16'h0004;
@@ -58,6 +59,7 @@ module bdf_tb;
   logic rst_core_n = 1'b1;
   logic rst_dem_n  = 1'b1;
   logic hresetn    = 1'b1;
+  logic core_held  = 1'b0;
 
   real    core_period = 8.474;
   real    dem_phase;
@@ -215,6 +217,7 @@ module bdf_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.474;
     forever begin
       #(core_period / 2.0);
+      wait (!core_held);
       clk_core = 1'b1;
       hclk     = ~hclk;
       #(core_period / 2.0);
@@ -824,6 +827,28 @@ module bdf_tb;
     end
   endtask
 
+  // clk_core and hclk stay low across the whole rst_core_n pulse and after
+  // it, so only an asynchronous assertion resets the clk_core logic
+  task automatic core_hold(input int low_ns, input int resume_symbol);
+    @(negedge clk_core);
+    core_held = 1'b1;
+    #(core_period);
+    rst_core_n = 1'b0;
+    epoch++;
+    dispatch_on = 1'b0;
+    #1.0;
+    if (dec_valid != 4'b0)
+      fail($sformatf("dec_valid %b after rst_core_n was asserted with clk_core stopped", dec_valid));
+    abandon_ports();
+    #(real'(low_ns));
+    rst_core_n = 1'b1;
+    if (resume_symbol >= play_end)
+      fail("clk_core is held for a symbol that is never played");
+    else
+      wait (play_pos > resume_symbol);
+    core_held = 1'b0;
+  endtask
+
   task automatic ahb_reset(input int waits, input int hold, input logic [15:0] inflight_addr,
                            input logic [15:0] next_addr, input logic [31:0] next_data,
                            input logic next_write);
@@ -997,6 +1022,7 @@ module bdf_tb;
           rst_dem_n = 1'b1;
         end
         OP_CORE_RESET: core_reset(int'(a), int'(b), c);
+        OP_CORE_HOLD: core_hold(int'(a), int'(b));
         OP_AHB_RESET: begin
           logic [95:0] next;
           next = scr_mem[pc];
