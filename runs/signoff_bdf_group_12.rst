@@ -46,3 +46,19 @@ bench at its own ports counts in the plain run, which passes. The release of
 (``release_bdf_group.rst``); this draw leaves one more survivor, the second
 stage of the core reset synchronizer without its reset. The answer is a
 better test in the top-level bench, not a change to the design.
+
+With the reset_core run of the top-level bench holding ``clk_core`` stopped
+through a core reset (commit 2970654), the release run was made again on the
+same build (``--release -j 6``, same folder) and passed::
+
+    PASS  gatesim      ... 584 s
+    PASS  lvs          ... 606 s
+    PASS  mutants      2 of 2 items passed, 760 s
+    PASS  drc          ... 789 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bdf_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Mutants by the design's own bench: 26 of 30 in all (86.7%) and 19 of 20 in
+control logic (95.0%), with survivors 1, 7, 11, 32 and 105 left; none of
+them changes a port of the top. The margin at the all bar is one mutant.
+At a release of over 10,000 cells drc leaves the kit's extra rules out.
