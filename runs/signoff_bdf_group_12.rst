@@ -51,10 +51,10 @@ With the reset_core run of the top-level bench holding ``clk_core`` stopped
 through a core reset (commit 2970654), the release run was made again on the
 same build (``--release -j 6``, same folder) and passed::
 
-    PASS  gatesim      ... 584 s
-    PASS  lvs          ... 606 s
+    PASS  gatesim      24 of 24 items passed, 584 s
+    PASS  lvs          10 of 10 items passed, 606 s
     PASS  mutants      2 of 2 items passed, 760 s
-    PASS  drc          ... 789 s
+    PASS  drc          3 of 3 items passed, 789 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS bdf_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
