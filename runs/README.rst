@@ -502,6 +502,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0 in the ECO's route and in sign-off's routing check (drc not run)
      - 1,143,792
      - signoff_bdf_top_16.rst
+   * - top-18 (flow)
+     - bdf_top
+     - eighteenth pass: the sixteenth rebuilt from an empty folder (f810dee, every stage the same), then the routed repair stage: 2 drivers upsized in place, 5 nets rerouted, antenna nets 3 to 1 after two rounds of diodes; not signed off
+     - 0 (flow)
+     - 0
+     - +0.041 ns func fast (flow)
+     - 0
+     - 0 in each of the stage's detailed routes
+     - 1,142,990 before the stage
+     - signoff_bdf_top_18.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
