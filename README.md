@@ -17,7 +17,11 @@ its day, and **the top is not signed off**. The partition `bdf_group` is
 **signed off**: its tenth build (flow of commit 022d2ee) ended SIGNOFF PASS
 (`runs/signoff_bdf_group_10.rst`), and the same build, made again from an
 empty build folder at commit 4d94a9c, passed again with the same figures to
-the picosecond (`runs/signoff_bdf_group_11.rst`). Release 1.0 carried its
+the picosecond (`runs/signoff_bdf_group_11.rst`); built a third time from
+an empty folder at commit f810dee it passed again (signoff-12) and then
+passed the release bars under `signoff run --release`, once the top-level
+bench caught one more of its mutants (`runs/signoff_bdf_group_12.rst`,
+commit 2970654). Release 1.0 carried its
 sixth build (`runs/release_bdf_group.rst`) and the top's sixth pass; the RTL
 of both levels is that of commit e2b072c. The top's best routed database is
 its sixteenth pass: the fourteenth route (flow of commit a51365b) through
@@ -27,8 +31,12 @@ every mode and corner, finds the route, DRC and LVS clean and passes
 clocks, levels and every functional check; what is open is one SRAM
 input's slew, one buffer's load and 3 antenna nets, and of the project's
 own measurements clk_core insertion, skew through the hierarchy and flat
-hold in scan shift. Every miss is in `signoff/pending` with its figure and
-cause. The table gives each figure with the run that made it, each
+hold in scan shift. The sixteenth pass, rebuilt from an empty folder at
+commit f810dee, repeated every stage, and the new routed repair stage then
+fixed both electrical misses in the flow's timer and took the antenna nets
+from 3 to 1 without touching any other wire; that eighteenth pass was not
+signed off before the work stopped (`runs/signoff_bdf_top_18.rst`). Every
+miss is in `signoff/pending` with its figure and cause. The table gives each figure with the run that made it, each
 recorded in `runs/`; the partition's column comes from its tenth build
 (signoff-10, repeated as signoff-11) and the top's from the sixteenth pass
 (signoff-top-16 and the measurements on the same build, commit cd6ffcd).
@@ -89,7 +97,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   capacitance limit, which took setup from -0.123 ns to met and the three
   DOUT capacitance misses away. A third pass that upsized the drivers of
   the two electrical misses fixed them, but its route of every wire from
-  the guides took setup back to -0.106 ns (signoff-top-17), so it is off.
+  the guides took setup back to -0.106 ns (signoff-top-17), so it was
+  replaced by the routed repair stage (`make fix-bdf_top`), which reroutes
+  only the nets it changes (eighteenth pass, flow figures only).
   TopMetal1 tracks at the layer's width plus
   spacing were tried and not kept: the clock trees took longer ways round
   the column.
@@ -115,8 +125,10 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   release; the release databases are the partition's sixth build and the
   top's sixth pass. Both levels of the figures above were built from empty
   build folders, stage by stage (the top's passes in folders of their own),
-  and signed off one level at a time. The partition's tenth build
-  (signoff-10, signoff-11) has not been through `signoff run --release`.
+  and signed off one level at a time. The partition's build of signoff-12
+  passes `signoff run --release` (commit 2970654); its mutants stand at 26
+  of 30 by the top-level bench, exactly the bar, and the four survivors left
+  change no port of the top.
 - Earlier passes and what each taught are in `runs/` (sixth: the release
   database; seventh: trees balanced on the global routes; eighth: the
   platform's Metal5 capacitance at half of extraction's, since fitted;
@@ -144,7 +156,10 @@ scripts and the hold report (outside CI). The top's ECO is two functional
 passes on the routed wires, the first repairing hold alone, the second
 buffering SRAM outputs near their capacitance limit and sizing for setup
 as well (`ECO_SECOND`); `make ECO_PASSES_bdf_top= final-bdf_top` takes the
-route as it is. Each ECO pass takes about 35 minutes on the top. At eight
+route as it is. The repair stage after it (`flow/eco_fix.tcl`) upsizes the
+drivers of pins over their slew or capacitance limit, reroutes only their
+nets and adds diodes in rounds until `check_antennas` reads nothing;
+`make FIX_bdf_top= final-bdf_top` leaves it out. Each ECO pass takes about 35 minutes on the top. At eight
 threads on an unshared 15-core machine the partition takes about 10 minutes
 to its views and a whole sign-off run of it 20 minutes at six threads; the
 top's fourteenth pass took about an hour from synthesis to GDS (global route
