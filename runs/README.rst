@@ -504,7 +504,7 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - signoff_bdf_top_16.rst
    * - top-18 (flow)
      - bdf_top
-     - eighteenth pass: the sixteenth rebuilt from an empty folder (f810dee, every stage the same), then the routed repair stage: 2 drivers upsized in place, 5 nets rerouted, antenna nets 3 to 1 after two rounds of diodes; not signed off
+     - eighteenth pass: the sixteenth rebuilt from an empty folder (f810dee, every stage the same), then the routed repair stage: 2 drivers upsized in place, 5 nets rerouted, antenna nets 3 to 1, the last one still over after a second diode; not signed off
      - 0 (flow)
      - 0
      - +0.041 ns func fast (flow)

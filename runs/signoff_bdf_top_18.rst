@@ -36,6 +36,8 @@ had reported and fixed both without moving a cell::
     [INFO GRT-0015] Inserted 3 diodes.
     [INFO DRT-0199]   Number of violations = 0.
     fix: antenna round 2: 1 nets over the ratio
+    [INFO GRT-0015] Inserted 1 diodes.
+    fix: antenna round 3: 1 nets over the ratio
 
 The incremental detailed route after the upsizing ended at 0 violations, as
 did the one after the first round of diodes. Unlike the third ECO pass of
@@ -43,7 +45,10 @@ the seventeenth pass, no wire outside the five nets changed, so no other
 SRAM output or path can have moved. Each detailed route of the stage takes
 about eight minutes on the top, most of it in pin access.
 
-Not done on this pass: the stage's later rounds, the final stage, sign-off,
+One net stayed over the ratio after the second round's diode, so a single
+diode at its gate is not enough for it; more than one, or a jumper to a
+higher layer, is the next step. Not done on this pass: the third round's
+route, the final stage, sign-off,
 the measurements and the scan simulation had not finished when the work
 stopped, so the top's figures in the README stay those of the sixteenth
 pass (signoff-top-16), and the electrical and antenna rows stay in
