@@ -260,7 +260,9 @@ strictly greater than the group's threshold. A larger metric later in the same
 window replaces an earlier candidate and restarts the body from the symbol
 after it. The peak is final at the end of the window. A ``sym_slot`` that
 arrives while a window is open or a burst body is still being received is
-ignored and counted in ``SLOT_MISSED``.
+ignored and counted in ``SLOT_MISSED``. The body of a dropped burst counts as
+being received. While detection is off (``CTRL[0]`` low), a ``sym_slot`` opens
+no window and is not counted.
 
 Descrambling and LLRs
 ---------------------
@@ -276,8 +278,8 @@ descrambling, a pilot symbol nominally has positive I and Q.
 SNR code
 --------
 
-Over the ``n`` pilot symbols of a burst, with descrambled values ``I'`` and
-``Q'``:
+Over the ``n`` pilot symbols of a burst, with ``I'`` and ``Q'`` the
+descrambled values taken before the saturation:
 
 * ``a = sum(I' + Q')`` and ``e = sum(I'^2 + Q'^2)``;
 * ``num = a^2`` and ``den = 2 * n * e - a^2``;
@@ -335,8 +337,9 @@ A decoder word carries link words ``2v`` (bits [31:0]) and ``2v+1`` (bits
 [63:32]), so four data symbols. A burst is ``ceil(length/4)`` words; when
 ``length mod 4 = 2`` the upper half of the last word is zero. A decoder port
 moves one word in every ``clk_core`` cycle in which ``dec_ready`` is high,
-from the first word of a burst to its last. At most 7 ``clk_core`` cycles pass
-from the grant of a burst to its first word at the port.
+from the first word of a burst to its last. A word stays valid and unchanged
+until it is accepted. At most 7 ``clk_core`` cycles pass from the grant of a
+burst to its first word at the port.
 
 Partition registers
 -------------------
@@ -420,17 +423,19 @@ Word addresses on ``cfg_addr``. Configuration registers are reset by
      - ``SLOT_MISSED``
      - RO
      - 0
-     - [15:0] ``sym_slot`` ignored
+     - [15:0] ``sym_slot`` ignored while a window or a body is in progress
    * - 0x15
      - ``LAST_SNR``
      - RO
      - 0
      - [7:0] SNR code of the last burst sent
 
-Unlisted addresses read zero and ignore writes. Counters are in the
-``clk_core`` domain and start from zero at the release of ``rst_core_n``.
-Once all traffic has ended, ``DETECTED = SENT + ABORTED + DROPPED`` for the
-bursts detected since that release.
+Unlisted addresses read zero and ignore writes. Bits outside the listed
+fields read zero. Counters are in the ``clk_core`` domain and start from zero
+at the release of ``rst_core_n``. Once all traffic has ended,
+``DETECTED = SENT + ABORTED + DROPPED`` for the bursts detected since that
+release. A burst whose peak became final less than 12 ``clk_dem`` cycles
+before ``rst_dem_n`` is asserted may go uncounted.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -458,9 +463,10 @@ register. Group registers take longer, and a BTP access also waits for the
 look-ups.
 
 While ``clk_core`` is in reset every access gets an ERROR response, and so does
-an access in progress when that reset is asserted. An access that starts while
-``clk_core`` is in reset holds ``ahb_hreadyout`` low for three cycles, the last
-of which is the first cycle of the ERROR response.
+an access in progress when that reset is asserted before its last cycle
+(``ahb_hreadyout`` high). An access that starts while ``clk_core`` is in reset
+holds ``ahb_hreadyout`` low for three cycles, the last of which is the first
+cycle of the ERROR response.
 
 For the AHB port a ``clk_core`` reset ends at the ``clk_core`` rising edge
 where the top's reset synchronizer releases, that is the second rising edge
@@ -514,7 +520,7 @@ cycle later gets ERROR and one two cycles later is taken.
      - ``ABORTED``
      - RO
      - 0
-     - [15:0] bursts abandoned on a link
+     - [15:0] bursts abandoned on a link, other than rejected ones
    * - 0x001C
      - ``REJECTED``
      - RO
@@ -532,26 +538,32 @@ cycle later gets ERROR and one two cycles later is taken.
      - [0] enabled; [2:1] concurrent-burst limit minus one; [31:8] deadline
        offset in ``clk_core`` cycles
 
-Software must write the BTP entry of every terminal in use before its bursts
-arrive. The macro's content is not reset.
+Bits outside the listed fields read zero. A BTP entry reads back all 32 bits
+as written. Software must write the BTP entry of every terminal in use before
+its bursts arrive. The macro's content is not reset.
 
 Scheduling
 ----------
 
 A burst's deadline is the time base at the cycle its first link word is
 accepted plus the terminal's deadline offset, modulo ``2^24``. Deadline ``a``
-is earlier than ``b`` when ``(a - b) mod 2^24 >= 2^23``. Among complete,
-ungranted entries whose terminal has fewer bursts in the decoders than its
-limit, the earliest deadline is granted to a free decoder port, at most one
-grant per cycle; equal deadlines go to the lower entry index, and the lowest
-free port number is used. The choice is made from the entries as they stood
-two cycles earlier and is checked again in the cycle of the grant. An entry
+is earlier than ``b`` when ``(a - b) mod 2^24 >= 2^23``. The order of two
+deadlines ``2^23`` or more apart is free. Among complete, ungranted entries
+whose terminal has fewer bursts in the decoders than its limit, the earliest
+deadline is granted to a free decoder port, at most one grant per cycle; equal
+deadlines go to the lower entry index, and the lowest free port number is used.
+The limit of an entry is the one that the BTP gave at the look-up of its
+burst. The choice is made from the entries as they stood two cycles earlier
+and is checked again in the cycle of the grant. An entry
 that becomes eligible is therefore first considered two cycles later, a cycle
 whose choice has meanwhile been granted or become ineligible makes no grant,
 and while one entry leads, grants come at most once every three cycles. A
 burst is in the decoders from its grant until its last word
 is accepted at the port; the port is free again in the following cycle. With
-``CTRL[0]`` low no burst is granted.
+no bank waits, ``dec_valid`` of a waiting burst rises at the fifth
+``clk_core`` edge after the edge at which the last word on its port was
+accepted, and at the seventh after the limit of its terminal is released.
+With ``CTRL[0]`` low no burst is granted.
 
 A link receiver holds ``bst_ready`` low at a first word until its BTP look-up,
 its pending entry and all its segments (``ceil(length/256)``) are granted.

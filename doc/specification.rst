@@ -330,8 +330,8 @@ writer packs two symbols into each 32-bit word and uses the two buffers
 strictly in turn, so that bursts leave in the order in which they were
 detected. The first candidate of a window takes the buffer in turn if it is
 free. Otherwise the burst is dropped and counted once, when its peak becomes
-final. Because the symbol input never stalls, a burst that finds no free
-buffer can only be dropped.
+final. A dropped burst does not move the turn. Because the symbol input never
+stalls, a burst that finds no free buffer can only be dropped.
 
 Each buffer has three levels that cross through ``bdf_sync``. ``clk_dem``
 raises ready after the peak is final, with the terminal and length held in
@@ -482,7 +482,7 @@ Dispatch from grant to the first word at the port then takes at most 7
 .. list-table::
    :header-rows: 1
 
-   * - Cycle after the grant
+   * - Edge after the grant (the step's register loads)
      - Step
    * - 1
      - read request registered in the port
