@@ -57,9 +57,8 @@ if {$scan_free} {
 }
 
 # resets
-# rst_core_n and rst_dem_n are asynchronous. Each reaches its own bdf_reset_sync pair and, as the other side's reset
-# indicator, a bdf_sync. They are referred to their own clock with no delay, and their paths are then bounded to
-# 8.0 ns like the crossings, without a hold check.
+# rst_core_n and rst_dem_n are asynchronous and reach only their own bdf_reset_sync pair. They are referred to their
+# own clock with no delay, and their paths are then bounded to 8.0 ns like the crossings, without a hold check.
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_dem 0.0 [get_ports rst_dem_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_dem_n}]
@@ -68,8 +67,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_dem_n}]
 # crossings
 # clk_dem and clk_core are asynchronous. A crossing ends on the first stage of a bdf_sync, or it starts at a register
 # held stable behind a synchronized level: a buffer's terminal, length and SNR code on their way to clk_core, and the
-# configuration transfer register on its way to clk_dem. Each such path is bounded to 8.0 ns without clock latency
-# and has no hold check.
+# configuration transfer register on its way to clk_dem. These have no reset, so no reset of their own domain
+# changes them while the other side may take them. Each such path is bounded to 8.0 ns without clock latency and
+# has no hold check.
 set sync_inputs [get_pins *.stage1*/D]
 set held_for_core [get_cells {u_pingpong*/burst_terminal* u_pingpong*/burst_length* u_pingpong*/burst_snr*}]
 set held_for_dem [get_cells u_registers/transfer*]

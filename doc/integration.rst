@@ -152,11 +152,8 @@ asserted and released at any time, since they are synchronized inside.
 delivers it, because the block uses it without a synchronizer and takes the
 first transfer after its release. Each reset may be asserted alone while the
 others run. The port behaviour of each is given in Interface, Reset of one
-domain, and the mechanism in Specification, Resets. A ``rst_core_n`` pulse
-must last at least 20 ns (two ``clk_dem`` periods), because each partition's
-``clk_dem`` side learns of it through a synchronizer. A shorter pulse may
-reset the ``clk_core`` side alone. This limit comes from reading the RTL and
-has not been simulated.
+domain, and the mechanism in Specification, Resets. A pulse of any width
+has the full effect on both clock domains of every partition.
 
 The top passes ``rst_core_n`` and ``rst_dem_n`` unchanged to every partition's
 pins, and each level synchronizes them itself with ``bdf_reset_sync``. Their

@@ -158,24 +158,33 @@ Interface, Reset of one domain. No port accepts a transfer while the logic
 behind it is in reset. The mechanism is as follows.
 
 Inside the partition a reset of either domain clears both halves of the
-ping-pong path. Each side takes the raw reset of the other domain through a
-``bdf_sync`` of its own (``u_core_alive_sync`` on ``clk_dem``,
-``u_dem_alive_sync`` on ``clk_core``), and uses it as a synchronous clear of
-the whole side: the peak search, framer, descrambler, pilot strip, writer, SNR
+ping-pong path. The raw resets reach only their own ``bdf_reset_sync``. Each
+side has a settled flag, cleared by its own reset and set once the other side
+has answered, and an answer register, set while it sees the other side
+unsettled. Both cross to the other side through a ``bdf_sync``
+(``u_core_alive_sync`` on ``clk_dem``, ``u_dem_alive_sync`` on ``clk_core``).
+A side is held in a synchronous clear while its own flag or the other side's
+is clear: the peak search, framer, descrambler, pilot strip, writer, SNR
 estimator and the ``clk_dem`` half of each buffer's control on ``clk_dem``, and
 the transmitter and the ``clk_core`` half of each buffer's control on
-``clk_core``. The other domain's reset never clears a few flags
-asynchronously, because such an edge falls into the setup window of logic
-clocked by the other domain and gives a truncated burst without ``bst_abort``
-or a repeated word.
+``clk_core``. A reset pulse of any width therefore clears both sides, and
+neither side leaves its clear before the other has seen the reset and cleared
+as well. Both sides then stay idle until the configuration has been copied
+again.
+
+The other domain's reset never clears a held field. A buffer's terminal,
+length and SNR code and the configuration transfer register have no reset,
+because the other side may still take them at up to two of its edges after a
+reset, before its clear arrives. Such a field holds its last value until it
+is loaded again.
 
 The ``clk_dem`` events that the ``clk_core`` counters record (burst stored,
 burst dropped for lack of a buffer, slot missed) cross as toggles. The toggles
-pass through ``bdf_sync`` and then one more register. The indicator that
-``clk_dem`` is in reset passes through ``bdf_sync`` alone, so in ``clk_core``
-it arrives no later than any toggle that the same reset cleared. The counters
-ignore toggle changes while the indicator is set and for two cycles after it,
-so a toggle cleared by ``rst_dem_n`` is never counted as an event.
+pass through ``bdf_sync`` and then one more register. The ``clk_dem``
+settled flag, which the same reset clears, passes through ``bdf_sync`` alone,
+so in ``clk_core`` it arrives no later than any toggle that the reset cleared.
+The counters ignore toggle changes during the clear and for two cycles after
+it, so a toggle cleared by ``rst_dem_n`` is never counted as an event.
 
 With ``rst_dem_n`` alone, the word on the link stays until it is accepted, the
 rest of the transmitter's queue is dropped, and a burst whose first word is
@@ -185,7 +194,8 @@ the reset is seen, every such burst whose closing word is not already queued
 for the link is counted in ``DROPPED``, and both buffers are released. With
 ``rst_core_n`` alone, the ``clk_dem`` side drops whatever it holds. In both
 cases every burst that was detected ends exactly once, as sent, aborted, or
-dropped and counted.
+dropped and counted. A burst whose peak became final less than 12 ``clk_dem``
+cycles before ``rst_dem_n`` may go uncounted (Interface, Partition registers).
 
 After either reset the ``clk_dem`` copy of the configuration is taken again
 without any software write (see Interface, Configuration copy). The registers
@@ -210,8 +220,9 @@ An access forwarded before ``hresetn`` stays outstanding until ``clk_core``
 answers it. After the reset the slave inserts wait states for a new access
 until the toggles agree, discards the old answer, and only then forwards the
 new access. The ``clk_core`` reset is sensed in ``hclk`` through ``bdf_sync``
-(``u_core_ready_sync``). An access that is in flight when it is seen, and
-every access while it lasts, ends with an ERROR response. The slave takes the
+(``u_core_ready_sync``). An access that is in flight when it is seen, unless
+its last cycle has begun, and every access while it lasts, end with an ERROR
+response. The slave takes the
 agreement of the toggles one cycle before it uses the answer, so a ``clk_core``
 reset that clears both toggles near an ``hclk`` edge is seen as a reset first
 and never completes an access with a cleared answer.

@@ -37,6 +37,12 @@ module bdf_group (
   logic        dem_alive;
   logic        dem_clear;
   logic        core_clear;
+  logic        dem_settled;
+  logic        dem_answer;
+  logic        dem_answer_seen;
+  logic        core_settled;
+  logic        core_answer;
+  logic        core_answer_seen;
 
   logic        detect_enable;
   logic [63:0] unique_word;
@@ -156,22 +162,44 @@ module bdf_group (
     .rst_out_n (core_rst_n)
   );
 
-  bdf_sync u_core_alive_sync (
+  // a reset of either domain holds both sides in their clear until the
+  // other side has seen it and answered, so a pulse of any width clears both
+  always_ff @(posedge clk_dem or negedge dem_rst_n) begin
+    if (!dem_rst_n) begin
+      dem_settled <= 1'b0;
+      dem_answer  <= 1'b0;
+    end else begin
+      dem_settled <= dem_settled | core_answer_seen;
+      dem_answer  <= !core_alive;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_settled <= 1'b0;
+      core_answer  <= 1'b0;
+    end else begin
+      core_settled <= core_settled | dem_answer_seen;
+      core_answer  <= !dem_alive;
+    end
+  end
+
+  bdf_sync #(.WIDTH(2)) u_core_alive_sync (
     .clk      (clk_dem),
     .rst_n    (dem_rst_n),
-    .async_in (rst_core_n),
-    .sync_out (core_alive)
+    .async_in ({core_answer, core_settled}),
+    .sync_out ({core_answer_seen, core_alive})
   );
 
-  bdf_sync u_dem_alive_sync (
+  bdf_sync #(.WIDTH(2)) u_dem_alive_sync (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
-    .async_in (rst_dem_n),
-    .sync_out (dem_alive)
+    .async_in ({dem_answer, dem_settled}),
+    .sync_out ({dem_answer_seen, dem_alive})
   );
 
-  assign dem_clear  = !core_alive;
-  assign core_clear = !dem_alive;
+  assign dem_clear  = !dem_settled | !core_alive;
+  assign core_clear = !core_settled | !dem_alive;
 
   // symbol path
   bdf_symbol_capture u_capture (

@@ -276,12 +276,10 @@ module bdf_group_registers (
     .gated_clk (transfer_clk)
   );
 
-  always_ff @(posedge transfer_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      transfer <= '0;
-    end else begin
-      transfer <= current;
-    end
+  // no reset, because clk_dem may still copy it for two edges after a
+  // clk_core reset
+  always_ff @(posedge transfer_clk) begin
+    transfer <= current;
   end
 
   bdf_sync u_ack_sync (

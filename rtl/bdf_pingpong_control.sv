@@ -110,14 +110,11 @@ module bdf_pingpong_control (
     .gated_clk (info_clk)
   );
 
-  always_ff @(posedge info_clk or negedge dem_rst_n) begin
-    if (!dem_rst_n) begin
-      burst_terminal <= '0;
-      burst_length   <= '0;
-    end else begin
-      burst_terminal <= info_terminal;
-      burst_length   <= info_length;
-    end
+  // no reset on the held fields, because clk_core may still take them for
+  // two edges after a clk_dem reset
+  always_ff @(posedge info_clk) begin
+    burst_terminal <= info_terminal;
+    burst_length   <= info_length;
   end
 
   // SNR code, held while done is high
@@ -128,12 +125,8 @@ module bdf_pingpong_control (
     .gated_clk (snr_clk)
   );
 
-  always_ff @(posedge snr_clk or negedge dem_rst_n) begin
-    if (!dem_rst_n) begin
-      burst_snr <= '0;
-    end else begin
-      burst_snr <= snr_code;
-    end
+  always_ff @(posedge snr_clk) begin
+    burst_snr <= snr_code;
   end
 
   bdf_sync u_release_sync (
@@ -200,8 +193,8 @@ module bdf_pingpong_control (
   assign burst_waiting = ready_seen & !owned & !release_request;
   assign buffer_held   = ready_seen | release_request;
 
-  // the count moves one bit at a time, except when a claim sets it back
+  // the count moves one bit at a time, except when a claim or a clear sets it back
   a_gray_step : assert property (@(posedge clk_dem) disable iff (!dem_rst_n || dem_clear)
-    ((count_gray ^ $past(count_gray)) & ((count_gray ^ $past(count_gray)) - 10'd1)) == '0 || $past(claim, 2));
+    ((count_gray ^ $past(count_gray)) & ((count_gray ^ $past(count_gray)) - 10'd1)) == '0 || $past(claim, 2) || $past(dem_clear));
 
 endmodule

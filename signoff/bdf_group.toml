@@ -79,27 +79,28 @@ reason = "synthesis maps every flop to a scan flop with its enable on scan_en an
 [[crossing]]
 scheme = "synchroniser"
 from = [
+  "dem_settled_reg", "dem_answer_reg", "core_settled_reg", "core_answer_reg",
   "u_pingpong*.ready_reg", "u_pingpong*.done_reg", "u_pingpong*.count_gray[*]_reg", "u_pingpong*.release_request_reg",
   "u_registers.request_reg", "u_registers.ack_reg", "u_registers.copy_valid_reg",
   "u_writer.stored_toggle_reg", "u_writer.dropped_toggle_reg", "u_peak_search.slot_missed_toggle_reg",
 ]
-reason = "ownership and copy handshake levels, event toggles and the Gray-coded word counts, each through its own bdf_sync"
+reason = "reset handshake, ownership and copy handshake levels, event toggles and the Gray-coded word counts, each through its own bdf_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_pingpong*.burst_terminal[*]_reg", "u_pingpong*.burst_length[*]_reg", "u_pingpong*.burst_snr[*]_reg"]
-reason = "a buffer's terminal, length and SNR code are held while its ready or done level is high, and clk_core takes them under the synchronized level"
+reason = "a buffer's terminal, length and SNR code are held while its ready or done level is high and have no reset, and clk_core takes them under the synchronized level"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.transfer[*]_reg"]
-reason = "the transfer register is frozen before the copy request rises, and clk_dem clocks its copy only under the synchronized request"
+reason = "the transfer register has no reset and is frozen before the copy request rises, and clk_dem clocks its copy only under the synchronized request"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_dem_n"]
 modes = ["func"]
-reason = "each raw reset reaches only bdf_reset_sync pairs and the other side's reset indicator, a bdf_sync"
+reason = "each raw reset reaches only its own bdf_reset_sync pair"
 
 # the partition at its own ports, where the top's bench cannot look
 [[extra_bench]]

@@ -88,8 +88,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis maps every flop to a scan flop with its enable on scan_en and its scan input on its own output; the chains, lockup latches and scan ports are stitched after global placement"
 
-# The partitions' reset pins: inside the partition each raw reset reaches only bdf_reset_sync pairs and the
-# other side's reset indicator, which the partition's own whole run checks; this level cannot see inside it.
+# The partitions' reset pins: inside the partition each raw reset reaches only its own bdf_reset_sync pair,
+# which the partition's own whole run checks; this level cannot see inside it.
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_dem_n"]
