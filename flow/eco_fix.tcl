@@ -9,7 +9,7 @@
 #   FLOW_FIX_IN              routed database
 #   FLOW_FIX_OUT             repaired database
 #   FLOW_FIX_STEP            parasitics, or repair (default)
-#   FLOW_FIX_ANTENNA_ROUNDS  rounds of diodes at most (default 3)
+#   FLOW_FIX_ANTENNA_ROUNDS  rounds of diodes at most (default 4)
 source flow/load.tcl
 read_db $::env(FLOW_FIX_IN)
 source flow/setup.tcl
@@ -217,7 +217,7 @@ if {[dict size $touched]} {
 }
 
 # rounds of diodes on the routed wires, each followed by a route where they went in
-set rounds [expr {[info exists ::env(FLOW_FIX_ANTENNA_ROUNDS)] ? $::env(FLOW_FIX_ANTENNA_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(FLOW_FIX_ANTENNA_ROUNDS)] ? $::env(FLOW_FIX_ANTENNA_ROUNDS) : 4}]
 set diodes 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set count [check_antennas]
@@ -227,7 +227,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   remove_fillers
   set cells_before [llength [$block getInsts]]
-  set repaired [repair_antennas $diode_cell -iterations 1]
+  # a net still over the ratio after a round gets a margin, so that several diodes go on its gate
+  set repaired [repair_antennas $diode_cell -iterations 1 -ratio_margin [expr {20 * ($round - 1)}]]
   incr diodes [expr {[llength [$block getInsts]] - $cells_before}]
   filler_placement $fill_cells
   global_connect
