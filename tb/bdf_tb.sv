@@ -42,6 +42,9 @@ module bdf_tb;
   localparam logic [7:0] OP_IDLE_CHECK    = 8'h18;
   localparam logic [7:0] OP_ORDER_RELEASE = 8'h19;
   localparam logic [7:0] OP_CORE_HOLD     = 8'h1A;
+  localparam logic [7:0] OP_DEM_PERIOD    = 8'h1B;
+  localparam logic [7:0] OP_DEM_PULSE     = 8'h1C;
+  localparam logic [7:0] OP_CORE_PULSE    = 8'h1D;
   localparam logic [7:0] OP_END           = 8'h1F;
 
   localparam logic [15:0] A_CTRL       = 16'h0004;
@@ -62,8 +65,14 @@ module bdf_tb;
   logic core_held  = 1'b0;
 
   real    core_period = 8.474;
+  real    dem_period = 10.0;
   real    dem_phase;
+  logic   dem_start = 1'b0;
+  logic   dem_stop = 1'b0;
+  logic   dem_stopped = 1'b0;
   string  test_name;
+  string  case_names [$];
+  real    case_origin = 0.0;
   longint core_cycle;
 
   // design ports
@@ -233,15 +242,21 @@ module bdf_tb;
     return real'(sum % 1000) / 100.0;
   endfunction
 
+  // clk_dem stops low between the cases of a run and starts again at each
+  // case's own phase, so that a case sees the same clocks alone or in a list
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("dem_phase=%f", dem_phase)) dem_phase = name_phase(test_name);
-    #(dem_phase);
     forever begin
-      clk_dem = 1'b1;
-      #5.0;
-      clk_dem = 1'b0;
-      #5.0;
+      wait (dem_start);
+      dem_start = 1'b0;
+      dem_stopped = 1'b0;
+      #(dem_phase);
+      while (!dem_stop) begin
+        clk_dem = 1'b1;
+        #(dem_period / 2.0);
+        clk_dem = 1'b0;
+        #(dem_period / 2.0);
+      end
+      dem_stopped = 1'b1;
     end
   end
 
@@ -682,6 +697,7 @@ module bdf_tb;
     logic [31:0] snr;
     int delivered;
     int rejected;
+    int cut;
     ahb_read(group_reg(group, 16), detected);
     ahb_read(group_reg(group, 17), sent);
     ahb_read(group_reg(group, 18), aborted);
@@ -690,10 +706,12 @@ module bdf_tb;
     ahb_read(group_reg(group, 21), snr);
     delivered = 0;
     rejected = 0;
+    cut = 0;
     for (int k = 0; k < e_count; k++) begin
       if (e_group[k] == group && e_epoch[k] == account_epoch) begin
         if (e_state[k] == 2) delivered++;
         if ((e_flags[k] & F_REJECT) != 0) rejected++;
+        if ((e_flags[k] & F_CUT) != 0) cut++;
       end
     end
     account_aborted[group] = int'(aborted[15:0]);
@@ -715,6 +733,8 @@ module bdf_tb;
       fail($sformatf("group %0d: no burst dropped", group));
     if (checks[31] && aborted[15:0] + dropped[15:0] == 0)
       fail($sformatf("group %0d: no burst aborted or dropped", group));
+    if (checks[27] && int'(aborted[15:0]) != cut)
+      fail($sformatf("group %0d: ABORTED %0d, but %0d bursts were cut on the link", group, aborted[15:0], cut));
     if ((detected | sent | aborted | dropped | missed) >> 16 != 0 || snr >> 8 != 0)
       fail($sformatf("group %0d: counter bits above their field are set", group));
   endtask
@@ -847,6 +867,28 @@ module bdf_tb;
     else
       wait (play_pos > resume_symbol);
     core_held = 1'b0;
+  endtask
+
+  // a pulse of either reset placed in picoseconds after a rising edge of
+  // clk_core or clk_dem; it may be too short to hold any clock edge
+  task automatic reset_pulse(input logic core, input int delay_ps, input int width_ps,
+                             input logic dem_edge);
+    if (dem_edge) @(posedge clk_dem);
+    else @(posedge clk_core);
+    #(real'(delay_ps) / 1000.0);
+    if (core) begin
+      rst_core_n = 1'b0;
+      epoch++;
+      dispatch_on = 1'b0;
+      abandon_ports();
+    end else begin
+      rst_dem_n = 1'b0;
+    end
+    #(real'(width_ps) / 1000.0);
+    if (core && dec_valid != 4'b0)
+      fail($sformatf("dec_valid %b at the end of a %0d ps rst_core_n pulse", dec_valid, width_ps));
+    if (core) rst_core_n = 1'b1;
+    else rst_dem_n = 1'b1;
   endtask
 
   task automatic ahb_reset(input int waits, input int hold, input logic [15:0] inflight_addr,
@@ -1023,6 +1065,9 @@ module bdf_tb;
         end
         OP_CORE_RESET: core_reset(int'(a), int'(b), c);
         OP_CORE_HOLD: core_hold(int'(a), int'(b));
+        OP_DEM_PERIOD: dem_period = real'(b) / 1000.0;
+        OP_DEM_PULSE: reset_pulse(1'b0, int'(a), int'(b), c[0]);
+        OP_CORE_PULSE: reset_pulse(1'b1, int'(a), int'(b), c[0]);
         OP_AHB_RESET: begin
           logic [95:0] next;
           next = scr_mem[pc];
@@ -1085,23 +1130,68 @@ module bdf_tb;
     end
   endtask
 
+  // $realtime is in ns under this timescale, as watchdog_ns is
   initial begin
     fork
       begin
-        while ($realtime < real'(watchdog_ns) * 1000.0) #1000.0;
+        while ($realtime - case_origin < real'(watchdog_ns)) #1000.0;
         if (!stopping) begin
           stopping = 1'b1;
-          $display("BENCH FAIL: watchdog after %0d ns", watchdog_ns);
+          $display("BENCH FAIL: watchdog after %0d ns of test %s", watchdog_ns, test_name);
         end
         $finish;
       end
     join_none
   end
 
-  initial begin
+  // bench state back to its start for the next case of a list
+  task automatic clear_bench();
+    e_count = 0;
+    epoch = 0;
+    watchdog_ns = 2000000;
+    play_pos = 0;
+    play_end = 0;
+    dispatch_on = 1'b0;
+    dispatch_off_cycles = 0;
+    order_phase = -1;
+    order_state = 0;
+    order_seen = 0;
+    order_next = 0;
+    order_lead_port = -1;
+    kept_symbols = 0;
+    offered_symbols = 0;
+    stream_min_pct = 100;
+    other_ready = 1'b1;
+    dem_period = 10.0;
+    for (int p = 0; p < 4; p++) begin
+      ready_const[p] = 1'b1;
+      ready_use_seq[p] = 1'b0;
+      ready_pairs[p] = 0;
+      port_burst[p] = -1;
+      port_stall[p] = 1'b0;
+    end
+    for (int t = 0; t < 256; t++) begin
+      term_busy[t] = 0;
+      btp_limit[t] = 4;
+    end
+  endtask
+
+  task automatic run_case(input string name, input logic first);
+    test_name = name;
+    if (!first) begin
+      bench_live = 1'b0;
+      dem_stop = 1'b1;
+      wait (dem_stopped);
+      dem_stop = 1'b0;
+      do @(negedge clk_core); while (hclk != 1'b0);
+      clear_bench();
+    end
+    case_origin = $realtime;
+    if (!$value$plusargs("dem_phase=%f", dem_phase)) dem_phase = name_phase(test_name);
+    dem_start = 1'b1;
+
     for (int k = 0; k < SCR_DEPTH; k++) scr_mem[k] = '0;
     for (int k = 0; k < EXP_DEPTH; k++) exp_mem[k] = {8'hFF, 56'h0};
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $readmemh($sformatf("tests/cases/%s.sym", test_name), sym_mem);
     $readmemh($sformatf("tests/cases/%s.exp", test_name), exp_mem);
     $readmemh($sformatf("tests/cases/%s.scr", test_name), scr_mem);
@@ -1149,6 +1239,21 @@ module bdf_tb;
       if (must_deliver(k) && e_state[k] != 2)
         fail($sformatf("burst of group %0d terminal %0d length %0d never delivered",
                        e_group[k], e_term[k], e_len[k]));
+  endtask
+
+  // +test takes one case or a list separated by commas, run one after another
+  initial begin
+    string list;
+    int    from;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    from = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        case_names.push_back(list.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+    foreach (case_names[n]) run_case(case_names[n], n == 0);
     if (!stopping) begin
       if (errors != 0)
         $display("BENCH FAIL: %0d errors", errors);
