@@ -11,7 +11,7 @@ register read with the model and fails on the first difference.
 Testbenches
 -----------
 
-``tb/bdf_tb.sv`` drives the top through its ports, one run per
+``tb/bdf_tb.sv`` drives the top through its ports, one case per
 ``+test=NAME``:
 
 .. list-table::
@@ -27,6 +27,25 @@ Testbenches
      - more bursts than the buffers can hold, with dispatch held off
    * - reset_dem, reset_core, reset_ahb
      - each domain reset alone while the others run
+   * - reset_dem_pulse
+     - ``rst_dem_n`` pulses of 1 to 8 ns, between two ``clk_core`` edges or
+       against ``clk_dem``, on idle groups and while a burst of every group is
+       on the link; after each pulse ``DETECTED``, group and top ``STATUS``,
+       the aborted bursts in ``ABORTED`` and the next bursts delivered
+   * - reset_dem_snr
+     - ``rst_dem_n`` low for 12 to 40 ns, 78 to 178 ``clk_dem`` cycles after
+       the symbol that makes a burst's peak final, in steps of half a cycle,
+       one burst at a time in group 0; every burst aborted or dropped and
+       counted, or delivered with its SNR code
+   * - reset_core_pulse
+     - ``rst_core_n`` pulses of 0.5 to 9.5 ns with two groups in their bodies
+       and two idle; registers at their reset values, ``DETECTED`` zero,
+       buffers free, nothing detected before the configuration is written
+       again, then the next bursts delivered
+   * - reset_core_edge
+     - ``clk_dem`` at 10.02 ns and ``rst_core_n`` pulses of 10.02 to 40.08 ns,
+       most 10 ps after a ``clk_dem`` rising edge, with a word count left in
+       both buffers of every group; the checks of reset_core_pulse
    * - config
      - seed, unique word, format, detection enable and threshold changed around bursts
    * - btp_limits
@@ -39,6 +58,14 @@ Testbenches
      - unique-word peaks near the threshold, equal peaks, missed slots, pilot periods
    * - ahb
      - reset values of the registers and AHB-Lite transfers
+
+The sign-off configuration allows twelve runs, so ``+test`` also takes a
+list of cases separated by commas, played one after another, each from its
+own power-up reset and ``clk_dem`` phase. The sign-off run reset_dem plays
+reset_dem, reset_dem_snr and reset_dem_pulse, and reset_core plays
+reset_core, reset_core_pulse and reset_core_edge. Verilator, as the sign-off
+builds the bench, evaluates the assertions in the RTL, and a failed one stops
+the run with an error.
 
 The last part of reset_core holds ``clk_core`` and ``hclk`` low through a
 whole ``rst_core_n`` pulse of 300 ns and for about 12 us after it, while

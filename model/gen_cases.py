@@ -53,6 +53,9 @@ OP_WATCHDOG = 0x17
 OP_IDLE_CHECK = 0x18
 OP_ORDER_RELEASE = 0x19
 OP_CORE_HOLD = 0x1A
+OP_DEM_PERIOD = 0x1B
+OP_DEM_PULSE = 0x1C
+OP_CORE_PULSE = 0x1D
 OP_END = 0x1F
 OP_ARG = 0x00
 
@@ -1251,6 +1254,270 @@ def case_regrant():
     finish(case)
     return case
 
+
+
+def dem_pulse_round(case, rounds, pulse, busy_format, term):
+    # one round: bursts in their bodies or all groups idle when rst_dem_n pulses,
+    # then one burst a group once the configuration has been copied again
+    delay, width, dem_edge, busy = pulse
+    if busy:
+        stagger(case, [0, 3, 6, 9])
+        records = [case.burst(group, busy_format, next(term)) for group in range(GROUPS)]
+        at = max(r["peak"] for r in records) + 100
+        case.align(40)
+        pause = case.cycle
+    else:
+        pause = case.cycle
+        at = pause
+    case.blackouts.append((at, at + 90))
+    for group in range(GROUPS):
+        case.timelines[group].append((at + 91, case.configs[group].copy()))
+    case.noise(0, max(0, pause + 100 - case.cycle))
+    case.align()
+    stagger(case, [2, 7, 4, 0])
+    for group in range(GROUPS):
+        case.burst(group, F_SHORT, next(term))
+    case.align(40)
+    rounds.append(dict(at=at, pause=pause, delay=delay, width=width, dem_edge=dem_edge, busy=busy,
+                       end=case.cycle))
+
+
+def dem_pulse_script(case, rounds):
+    for event in rounds:
+        case.play(event["pause"])
+        if event["busy"]:
+            case.wait_sym(event["at"])
+        else:
+            case.wait_sym(event["pause"] - 1)
+            case.drain(timeout=4000, upto=event["pause"])
+        case.op(OP_DEM_PULSE, event["delay"], event["width"], int(event["dem_edge"]))
+        case.wait_sym(event["pause"] - 1)
+        case.drain(timeout=4000, upto=event["pause"])
+        case.wait_core(30)
+        for group in range(GROUPS):
+            case.poll(group_addr(group, G_STATUS), 0x1, 0x3)
+        for group in range(GROUPS):
+            case.read(group_addr(group, G_STATUS), 0x1, 0xF)
+            detected = len([b for b in case.results[group].bursts if b.final_cycle < event["pause"]])
+            case.read(group_addr(group, G_DETECTED), detected)
+        case.read(TOP_STATUS, 64 << 8, 0x7F3F)
+        case.play(event["end"])
+
+
+def case_reset_dem_pulse():
+    case = Case("reset_dem_pulse", 1313)
+    terms = list(range(220, 240))
+    case.op(OP_WATCHDOG, 0, 600_000)
+    setup(case, terms=terms)
+    case.ready(0xF)
+    term = iter(terms * 8)
+
+    # a burst counted in every group and a slot missed in group 1, so that
+    # the event toggles that a reset clears stand at one
+    stagger(case, [1, 6, 3, 8])
+    for group in range(GROUPS):
+        record = case.burst(group, F_SHORT, next(term))
+        if group == 1:
+            case.streams[group][record["end"] - 5].slot = True
+    case.align(40)
+    first_end = case.cycle
+
+    # pulses of 1 to 8 ns on idle groups, most of them between two clk_core
+    # edges, the last two against clk_dem with and without a rising edge inside
+    idle = [(1000, 4000, False), (2100, 1300, False), (600, 7600, False), (3300, 2400, False),
+            (1700, 5600, False), (900, 6500, False), (5200, 3000, False), (400, 8000, False),
+            (9000, 3000, True), (1000, 7600, True)]
+
+    # pulses while a burst of every group is on the link
+    link = [(700, 1300, False), (2500, 3000, False), (1500, 5600, False), (300, 7600, False),
+            (6200, 2400, True)]
+    rounds = []
+    for delay, width, dem_edge in idle:
+        dem_pulse_round(case, rounds, (delay, width, dem_edge, False), F_MID, term)
+    for delay, width, dem_edge in link:
+        dem_pulse_round(case, rounds, (delay, width, dem_edge, True), F_MID, term)
+    for group in range(GROUPS):
+        case.timelines[group].sort(key=lambda entry: entry[0])
+    case.build()
+
+    case.play(first_end)
+    case.wait_sym(first_end - 1)
+    dem_pulse_script(case, rounds)
+    case.wait_sym(case.cycle - 1)
+    case.drain(timeout=4000)
+    case.accounts(0, sure_before=case.cycle, checks=1 << 27,
+                  slot_missed=[r.slot_missed for r in case.results], last_snr=case.last_snr(0))
+    case.read(TOP_STATUS, 64 << 8, 0x7F3F)
+    for group in range(GROUPS):
+        case.read(group_addr(group, G_STATUS), 0x1, 0xF)
+    case.end()
+    return case
+
+
+def core_pulse_rounds(case, pulses, terms, after_formats):
+    # one round: bursts in their bodies on the busy groups when rst_core_n
+    # pulses, a burst a group while the registers hold their reset values, the
+    # configuration written again, then new bursts in the next epoch
+    term = iter(terms * 40)
+    rounds = []
+    for delay, width, dem_edge, busy in pulses:
+        start = case.cycle
+        records = []
+        for group in busy:
+            case.noise(group, 3 * group)
+            records.append(case.burst(group, F_MID, next(term)))
+        at = max(r["peak"] for r in records) + 60 if records else start + 40
+        case.noise(0, max(0, at + 240 - case.cycle))
+        case.align()
+        case.blackouts.append((at, at + 60))
+        stagger(case, [0, 4, 8, 12])
+        for group in range(GROUPS):
+            record = case.burst(group, F_SHORT, next(term))
+            record["undetected"] = True
+        case.align(40)
+        reconfig_at = case.cycle
+        case.epoch += 1
+        configs = [standard_config(case.rng, STANDARD) for _ in range(GROUPS)]
+        for group in range(GROUPS):
+            case.set_config(group, configs[group], cycle=reconfig_at + 650)
+        case.noise(0, 700)
+        case.align()
+        for fmt in after_formats:
+            stagger(case, [1, 5, 3, 0])
+            for group in range(GROUPS):
+                case.burst(group, fmt, next(term))
+            case.align(4)
+        case.align(40)
+        rounds.append(dict(at=at, delay=delay, width=width, dem_edge=dem_edge, reconfig=reconfig_at,
+                           configs=configs, epoch=case.epoch, end=case.cycle))
+    return rounds
+
+
+def core_pulse_script(case, rounds):
+    for event in rounds:
+        case.play(event["end"])
+        case.wait_sym(event["at"])
+        case.op(OP_CORE_PULSE, event["delay"], event["width"], int(event["dem_edge"]))
+        case.wait_core(10)
+        case.read(TOP_CTRL, 0)
+        case.read(TOP_STATUS, 64 << 8, 0x7F3F)
+        for group in range(GROUPS):
+            case.read(group_addr(group, G_CTRL), 0)
+            case.read(group_addr(group, G_DETECTED), 0)
+        case.wait_sym(event["at"] + 100)
+        for group in range(GROUPS):
+            case.read(group_addr(group, G_STATUS), 0x0, 0xE)
+        case.wait_sym(event["reconfig"])
+        for group in range(GROUPS):
+            for register, value in event["configs"][group].register_writes():
+                case.write(group_addr(group, register), value)
+        case.write(TOP_CTRL, 1)
+        case.wait_sym(event["reconfig"] + 640)
+        for group in range(GROUPS):
+            case.poll(group_addr(group, G_STATUS), 0x1, 0x3)
+        case.wait_sym(event["end"] - 1)
+        case.drain(timeout=4000, upto=event["end"])
+        case.accounts(event["epoch"], last_snr=case.last_snr(event["epoch"]))
+        case.read(TOP_STATUS, 64 << 8, 0x7F3F)
+        for group in range(GROUPS):
+            case.read(group_addr(group, G_STATUS), 0x1, 0xF)
+
+
+def core_pulse_case(case, pulses, terms, after_formats):
+    setup(case, terms=terms)
+    case.ready(0xF)
+    stagger(case, [0, 5, 2, 7])
+    for fmt in after_formats:
+        for group in range(GROUPS):
+            case.burst(group, fmt, terms[group])
+        case.align(4)
+    case.align(40)
+    first_end = case.cycle
+    rounds = core_pulse_rounds(case, pulses, terms[GROUPS:], after_formats)
+    case.build()
+
+    case.play(first_end)
+    case.wait_sym(first_end - 1)
+    case.drain(timeout=4000, upto=first_end)
+    case.accounts(0, last_snr=case.last_snr(0))
+    core_pulse_script(case, rounds)
+    case.end()
+    return case
+
+
+def case_reset_core_pulse():
+    case = Case("reset_core_pulse", 1414)
+    case.op(OP_WATCHDOG, 0, 800_000)
+
+    # pulses of 0.5 to 9.5 ns with two groups in their bodies and two idle;
+    # those against clk_dem hold no clk_dem rising edge except the last
+    pulses = [(1000, 1600, True, (0, 1)), (3000, 2200, False, (2, 3)), (200, 500, False, (1, 2)),
+              (6000, 3700, True, (3, 0)), (4000, 5000, False, (0, 2)), (2500, 6300, True, (1, 3)),
+              (100, 8100, False, (0, 1, 2, 3)), (9000, 9500, True, ())]
+    return core_pulse_case(case, pulses, list(range(1, 20)), [F_SHORT])
+
+
+def case_reset_core_edge():
+    case = Case("reset_core_edge", 1616)
+    case.op(OP_WATCHDOG, 0, 800_000)
+
+    # clk_dem at 10.02 ns, so that a 20 ns pulse that starts 10 ps after a
+    # clk_dem rising edge ends 30 ps before the second edge after it
+    case.op(OP_DEM_PERIOD, 0, 10_020)
+    pulses = [(10, 20_000, True, ()), (10, 20_000, True, (0, 1, 2, 3)), (5_020, 20_000, True, ()),
+              (10, 10_020, True, (1, 3)), (20, 19_990, True, ()), (10, 40_080, True, (0, 2))]
+    return core_pulse_case(case, pulses, list(range(1, 20)), [F_SHORT, F_TINY])
+
+
+def case_reset_dem_snr():
+    case = Case("reset_dem_snr", 1515)
+    form = BurstFormat(64, 40, 8, 2)
+    config = standard_config(case.rng, [form, BurstFormat(), BurstFormat(), BurstFormat()])
+    terms = list(range(240, 248))
+    case.op(OP_WATCHDOG, 0, 1_500_000)
+    case.write_group_config(0, config, cycle=0)
+    for term in terms:
+        case.write_btp(term, True, 4, 1000)
+    case.write(TOP_CTRL, 1)
+    case.poll(group_addr(0, G_STATUS), 0x1, 0x3)
+    case.ready(0xF)
+
+    # rst_dem_n once per burst, from 78 to 178 clk_dem cycles after the symbol
+    # that makes its peak final, in steps of half a cycle, while the SNR code
+    # is formed; playback stops after each body and starts again once the
+    # configuration has been copied
+    events = []
+    for index, half in enumerate(range(156, 357)):
+        start = case.cycle
+        case.noise(0, 4)
+        case.align()
+        if events:
+            case.blackouts.append((start, start + 1))
+            case.timelines[0].append((start + 2, config.copy()))
+        record = case.burst(0, 0, terms[index % len(terms)], lead=1,
+                            pilot_sigma=float(case.rng.uniform(6, 20)), flags=MAYLOSE)
+        case.align()
+
+        # the pulse counts from the clk_dem edge after that symbol's and starts
+        # 2 ns into its cycle
+        events.append(dict(final=record["slot"] + form.window - 1, end=case.cycle,
+                           delay=5_000 * half - 8_000, width=int(case.rng.integers(12_000, 40_001))))
+    case.build()
+    for burst, event in zip(case.results[0].bursts, events):
+        if burst.final_cycle != event["final"]:
+            raise ValueError(f"{case.name}: peak final at {burst.final_cycle}, placed at {event['final']}")
+
+    for event in events:
+        case.play(event["end"])
+        case.wait_sym(event["final"])
+        case.op(OP_DEM_PULSE, event["delay"], event["width"], 1)
+        case.poll(group_addr(0, G_STATUS), 0x1, 0x3)
+    case.drain(timeout=4000)
+    case.accounts(0, sure_before=case.cycle)
+    case.read(TOP_STATUS, 64 << 8, 0x7F3F)
+    case.read(group_addr(0, G_STATUS), 0x1, 0xF)
+    case.end()
+    return case
 
 
 def exact_uw(uw, amp):
