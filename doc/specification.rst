@@ -1236,7 +1236,9 @@ selected with ``+test=NAME``.
      - pending table, segments and buffers exhausted, drops counted
    * - ``reset_dem``, ``reset_core``, ``reset_ahb``
      - each reset alone in mid-traffic at several phases, with an access in
-       the first cycle after it ends
+       the first cycle after it ends; the first two also play pulses of
+       0.5 to 40 ns between and against clock edges, on idle groups, on
+       bursts in their bodies and on the link, and during the SNR code
    * - ``config``
      - configuration changes while a group runs
    * - ``btp_limits``
@@ -1258,7 +1260,7 @@ check the 7-cycle dispatch, exactly one grant per bank whenever a requester
 asks, no entry granted twice, no terminal over its limit, the single-bit steps
 of the Gray count and the link words held while not accepted.
 
-All 12 runs pass on the RTL of the freeze commit and take about 8 s together in
+All 12 runs pass on the RTL of commit aac2f30 and take about 14 s together in
 Verilator. The ``workload`` run prints ``sym_kept_pct`` 100 and
 ``dec_stream_pct`` 100. The sign-off coverage check passes at both levels
 (lines and branches at 98.6% or more) and runs in CI. The sign-off mutation
@@ -1283,7 +1285,11 @@ touched. Synthesized at the new freeze, the top has 36,138 cells of its own
 and 8,394 flip-flops.
 
 A later change to the RTL needs a reason from a report, a review or a failing
-test, and its commit message names that reason.
+test, and its commit message names that reason. Commit aac2f30 changes the
+partition for three faults of a reset of one domain (Resets): a short pulse
+reached one side only, a ``clk_dem`` reset could send a complete burst with
+SNR code 0, and ``a_gray_step`` failed after a one-cycle clear. The top's RTL
+is not touched.
 
 Status
 ------

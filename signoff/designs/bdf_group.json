@@ -54,8 +54,8 @@
       "+test=workload",
       "+test=backpressure",
       "+test=overflow",
-      "+test=reset_dem",
-      "+test=reset_core",
+      "+test=reset_dem,reset_dem_snr,reset_dem_pulse",
+      "+test=reset_core,reset_core_pulse,reset_core_edge",
       "+test=reset_ahb",
       "+test=config",
       "+test=btp_limits",
