@@ -1,19 +1,19 @@
 name,figure,value
 bdf_group,bench_dec_stream_pct,100
 bdf_group,bench_sym_kept_pct,100
-bdf_group,cell_area_um2,413485
+bdf_group,cell_area_um2,415677
 bdf_group,core_area_um2,1.27457e+06
 bdf_group,die_area_um2,1.30357e+06
 bdf_group,excepted_endpoints,748
 bdf_group,exceptions,15
-bdf_group,hold_slack_ns,0.07487
+bdf_group,hold_slack_ns,0.073888
 bdf_group,max_delays_ns,8
 bdf_group,period_ns,8.474
-bdf_group,power_mw,20.0161
-bdf_group,setup_slack_ns,0.818414
-bdf_group,synth_cells,19325
-bdf_group,timed_endpoints,17229
-bdf_group,wire_length_um,969644
+bdf_group,power_mw,19.9741
+bdf_group,setup_slack_ns,0.799636
+bdf_group,synth_cells,19369
+bdf_group,timed_endpoints,16954
+bdf_group,wire_length_um,965330
 bdf_top,bench_dec_stream_pct,100
 bdf_top,bench_sym_kept_pct,100
 bdf_top,cell_area_um2,1.12061e+06
