@@ -512,6 +512,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0 in each of the stage's detailed routes
      - 1,142,990 before the stage
      - signoff_bdf_top_18.rst
+   * - signoff-13
+     - bdf_group
+     - thirteenth build, RTL of aac2f30 (reset handshake), flow of d6d288e, from an empty folder; SIGNOFF PASS; release bars not met (mutants 25 of 30 by the design's own bench)
+     - +0.800 (slow)
+     - 0
+     - +0.074 ns fast
+     - 0
+     - 0 (drc 0)
+     - 415,677
+     - signoff_bdf_group_13.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
