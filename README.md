@@ -13,74 +13,85 @@ Configuration is AHB-Lite on `hclk`.
 ![routed top level](runs/bdf_top_route.png)
 
 **Release 1.0** (tag `v1.0`) went out from the best routed databases of
-its day, and **the top is not signed off**. The partition `bdf_group` is
-**signed off**: its tenth build (flow of commit 022d2ee) ended SIGNOFF PASS
-(`runs/signoff_bdf_group_10.rst`), and the same build, made again from an
-empty build folder at commit 4d94a9c, passed again with the same figures to
-the picosecond (`runs/signoff_bdf_group_11.rst`); built a third time from
-an empty folder at commit f810dee it passed again (signoff-12) and then
-passed the release bars under `signoff run --release`, once the top-level
-bench caught one more of its mutants (`runs/signoff_bdf_group_12.rst`,
-commit 2970654). Release 1.0 carried its
-sixth build (`runs/release_bdf_group.rst`) and the top's sixth pass; the RTL
-of both levels is that of commit e2b072c. The top's best routed database is
-its sixteenth pass: the fourteenth route (flow of commit a51365b) through
-the ECO's two functional passes (commit cd6ffcd). Its whole sign-off run
-(signoff-top-16, `runs/signoff_bdf_top_16.rst`) meets setup and hold at
-every mode and corner, finds the route, DRC and LVS clean and passes
-clocks, levels and every functional check; what is open is one SRAM
-input's slew, one buffer's load and 3 antenna nets, and of the project's
-own measurements clk_core insertion, skew through the hierarchy and flat
-hold in scan shift. The sixteenth pass, rebuilt from an empty folder at
-commit f810dee, repeated every stage, and the new routed repair stage then
-fixed both electrical misses in the flow's timer and took the antenna nets
-from 3 to 1 without touching any other wire; that eighteenth pass was not
-signed off before the work stopped (`runs/signoff_bdf_top_18.rst`). Every
-miss is in `signoff/pending` with its figure and cause. The table gives each figure with the run that made it, each
-recorded in `runs/`; the partition's column comes from its tenth build
-(signoff-10, repeated as signoff-11) and the top's from the sixteenth pass
-(signoff-top-16 and the measurements on the same build, commit cd6ffcd).
-Figures marked as estimates rest on placement or global-route parasitics.
+its day, and **the top is not signed off**. The partition's RTL changed at
+commit aac2f30 for three faults of a reset of one domain (Specification,
+Resets): a short reset pulse reached one side only, a `clk_dem` reset could
+send a complete burst with SNR code 0, and an assertion failed after a
+one-cycle clear. The partition `bdf_group` is **signed off** on that RTL:
+its thirteenth build (flow of commit d6d288e), made from an empty build
+folder, ended SIGNOFF PASS with the bench's new reset cases
+(signoff-13 at commit 9c04b70, `runs/signoff_bdf_group_13.rst`). By its own
+bench alone it catches 25 of 30 mutants, one short of the release bar, so
+it does not yet pass `signoff run --release`.
+
+The top has no routed database on the new partition. Its rebuild on the
+thirteenth build's views (`make final-bdf_top` at commit d6d288e) passed
+synthesis, placement and the clock tree, and its global route's first round
+of clock balance had not ended after more than an hour in the incremental
+route when the work stopped; that run was left to go on. The top's figures
+in the table below are those of its sixteenth pass (signoff-top-16,
+`runs/signoff_bdf_top_16.rst`), built on the partition's RTL of commit
+e2b072c, before the reset mend. That pass met setup and hold at every mode
+and corner, was route, DRC and LVS clean and passed every functional check;
+open were one SRAM input's slew, one buffer's load, 3 antenna nets, and of
+the project's own measurements clk_core insertion, skew through the
+hierarchy and flat hold in scan shift. Its repeat with the routed repair
+stage (eighteenth pass, flow only, `runs/signoff_bdf_top_18.rst`) fixed
+both electrical misses in the flow's timer and left 1 antenna net. Every
+miss is in `signoff/pending` with its figure and cause.
+
+No ECO script, patch or metal change is tied to the earlier layouts: the
+top's two ECO passes (`flow/eco.tcl`) and its repair stage
+(`flow/eco_fix.tcl`) find their work on whatever database they are given,
+and the new layouts use them unchanged. The table gives each figure with
+the run that made it, each recorded in `runs/`. Figures marked as estimates
+rest on placement or global-route parasitics.
 
 ## Targets and results
 
 | Target | Required | Partition `bdf_group` | Top `bdf_top` |
 |---|---|---|---|
-| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.818 ns over all modes and corners (signoff-10) | met: 0 ns on the scan chains' lockup latches, which borrow time (signoff-top-16); -0.123 ns with the first ECO pass alone (signoff-top-16) |
-| Hold at slow, typical and fast | slack >= 0 | +0.075 ns (signoff-10) | met: +0.003 ns in scan shift at fast (`ahb_hrdata[8]`), +0.041 ns functional at fast (signoff-top-16); -0.045 ns with the first ECO pass alone (signoff-top-16) |
-| Hold-fixing cells | < 10% of std-cell area | 1.26%: 663 cells (crossing 45, macro pin 503, scan chain 9, other 106) (hold report, tenth build) | 1.88%: 2,966 cells, 21,526 um2 (crossing 1,343 um2, macro pin 181, scan chain 3,404, other 16,598) (measure, sixteenth pass) |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.08 ns, clk_dem 2.04 ns (measure, tenth build) | clk_core 5.306 ns at the top's registers (missed), hclk 4.867 ns; clk_dem 4.727 ns through the hierarchy (measure, sixteenth pass, open) |
-| Skew within a domain | 0.6 ns | clk_core 0.22 ns, clk_dem 0.47 ns (measure, tenth build) | clk_core 0.576 ns, hclk 0.132 ns at the top; clk_core 0.847 ns through the hierarchy against 0.8 (measure, sixteenth pass, open) |
+| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.800 ns over all modes and corners (signoff-13) | met: 0 ns on the scan chains' lockup latches, which borrow time (signoff-top-16); -0.123 ns with the first ECO pass alone (signoff-top-16) |
+| Hold at slow, typical and fast | slack >= 0 | +0.074 ns (signoff-13) | met: +0.003 ns in scan shift at fast (`ahb_hrdata[8]`), +0.041 ns functional at fast (signoff-top-16); -0.045 ns with the first ECO pass alone (signoff-top-16) |
+| Hold-fixing cells | < 10% of std-cell area | 1.25%: 681 cells, 5,211 um2 (crossing 196 um2, macro pin 4,311, scan chain 94, other 610) (measure, thirteenth build) | 1.88%: 2,966 cells, 21,526 um2 (crossing 1,343 um2, macro pin 181, scan chain 3,404, other 16,598) (measure, sixteenth pass) |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.036 ns, clk_dem 2.042 ns (measure, thirteenth build) | clk_core 5.306 ns at the top's registers (missed), hclk 4.867 ns; clk_dem 4.727 ns through the hierarchy (measure, sixteenth pass, open) |
+| Skew within a domain | 0.6 ns | clk_core 0.197 ns, clk_dem 0.435 ns (measure, thirteenth build) | clk_core 0.576 ns, hclk 0.132 ns at the top; clk_core 0.847 ns through the hierarchy against 0.8 (measure, sixteenth pass, open) |
 | Flat timing across the hierarchy | slack >= 0 | - | func: setup +0.045 ns, hold +0.041 ns at fast (pass at every corner); shift hold -0.364 ns slow, -0.262 ns fast, on clk_dem-to-clk_core paths inside the partitions (measure-flat, sixteenth pass, open) |
-| Partition outline | die 1,270,000 to 1,320,000 um2, 56%, 1.5:1 | 1,390.56 x 937.44 um, 1,303,567 um2, 56.1% after routing, 1.48:1 (signoff-10, measure) | - |
+| Partition outline | die 1,270,000 to 1,320,000 um2, 56%, 1.5:1 | 1,390.56 x 937.44 um, 1,303,567 um2, 56.25% after routing, 1.483:1 (signoff-13, measure) | - |
 | Channels between partitions | <= 25 um | - | 19.74 to 20.16 um (measure) |
-| Static IR drop | 1.5% each level | pass (signoff-10) | pass (signoff-top-16) |
-| Clock slew at typical | 150 ps | pass (signoff-10) | pass (signoff-top-16) |
-| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-10); strict antenna script 0 items (tenth build) | slew on 1 SRAM input (0.610 ns against 0.595), capacitance on 1 placement buffer (331 fF against 300); 3 antenna nets (signoff-top-16, open); fifteenth pass 3 SRAM outputs over capacitance, 6 antenna nets |
-| DRC and LVS | clean | clean (signoff-10) | clean: no route violation, DRC and LVS clean (signoff-top-16) |
+| Static IR drop | 1.5% each level | pass (signoff-13) | pass (signoff-top-16) |
+| Clock slew at typical | 150 ps | pass (signoff-13) | pass (signoff-top-16) |
+| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-13); strict antenna script not run on this build | slew on 1 SRAM input (0.610 ns against 0.595), capacitance on 1 placement buffer (331 fF against 300); 3 antenna nets (signoff-top-16, open); fifteenth pass 3 SRAM outputs over capacitance, 6 antenna nets |
+| DRC and LVS | clean | clean (signoff-13) | clean: no route violation, DRC and LVS clean (signoff-top-16) |
 | Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the signoff-11 build's final netlist with the fourteenth top pass's (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | SCAN SHIFT PASS, 16 of 16 chains, 21,754 flops on the sixteenth pass's final netlist (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
-| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% by its own bench; coverage passes (release) | pass (signoff-top-16) |
-| Cells | 16,000 partition, 15,000 top own | 18,452 (19,325 with buffers and ties) | 36,138 own at PENDING_DEPTH 16 (synthesis, open) |
-| Hand-off views | read back within 0.15 ns | within 0.052 ns at every mode and corner | within 0.081 ns at every mode and corner (runs/views.rst) |
+| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% with every bench, 83.3% (25 of 30) / 95.0% by the design's own bench, under the release bar; coverage passes (signoff-13) | pass (signoff-top-16) |
+| Cells | 16,000 partition, 15,000 top own | 18,495 (19,369 with buffers and ties) (signoff-13) | 36,138 own at PENDING_DEPTH 16 (synthesis, open) |
+| Hand-off views | read back within 0.15 ns | within 0.052 ns at every mode and corner (eleventh build; not rerun on the thirteenth) | within 0.081 ns at every mode and corner (runs/views.rst) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review record and integration notes;
 the reference model and generated cases; the RTL of both levels at full
-size, frozen at commit e2b072c; the testbench (12 runs) and the partition
-bench; coverage at 90% in CI; constraints for both modes at both levels;
-scan chains with a shift simulation and a four-state simulation, passing on
-both final netlists; the partition at its outline, signed off and passing
-the release bars; the hand-off views of both levels and their read-back;
-the hold report by cause (both levels under 10%); CI (`make ci`, 8 passed, 0
-failed at commit d5826fb, again at 0ed7421, at a03c2ea, and at 18979ea from
-a fresh clone, at 84c2591 and at 95ff939 from a fresh clone with an empty
+size (the top's frozen at commit e2b072c, the partition's at aac2f30 after
+the reset mend); the testbench (12 runs, the reset runs with pulses of any
+width) and the partition bench; coverage at 90% in CI; constraints for both
+modes at both levels; scan chains with a shift simulation and a four-state
+simulation; the partition at its outline, signed off (signoff-13); the hold
+report by cause (both levels under 10%); CI (`make ci`, 8 passed, 0 failed
+at commit d5826fb, again at 0ed7421, at a03c2ea, and at 18979ea from a
+fresh clone, at 84c2591 and at 95ff939 from a fresh clone with an empty
 home folder).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
+- The top has not been built to a routed database on the partition of
+  aac2f30, so no top figure below is of the present RTL; its rebuild stood
+  in the global route's clock balance when the work stopped.
+- The partition's own bench catches 25 of 30 mutants, one short of the
+  release bar (`runs/signoff_bdf_group_13.rst` lists the survivors), so
+  `signoff run --release` was not run on the thirteenth build.
 - The top is not signed off. Its sixteenth pass
   (`runs/signoff_bdf_top_16.rst`, whole run signoff-top-16) meets setup
   and hold everywhere but leaves one SRAM input over its slew limit
@@ -126,9 +137,7 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   top's sixth pass. Both levels of the figures above were built from empty
   build folders, stage by stage (the top's passes in folders of their own),
   and signed off one level at a time. The partition's build of signoff-12
-  passes `signoff run --release` (commit 2970654); its mutants stand at 26
-  of 30 by the top-level bench, exactly the bar, and the four survivors left
-  change no port of the top.
+  (RTL of e2b072c) passed `signoff run --release` at commit 2970654.
 - Earlier passes and what each taught are in `runs/` (sixth: the release
   database; seventh: trees balanced on the global routes; eighth: the
   platform's Metal5 capacitance at half of extraction's, since fitted;
