@@ -136,16 +136,21 @@ runs, except where stated.
    * - bdf_group 7
      - bit 18 of an empty link queue entry inverted
      - only ``bst_data`` with ``bst_valid`` low changes; the interface defines
-       link data only while valid is high
-   * - bdf_group 11
+       link data only while valid is high, and the top's link receivers take
+       it only with ``bst_valid`` and ``bst_ready`` high; traces identical
+   * - bdf_group 10
      - clock of the buffer-1 header gate inverted
      - the header loads half a cycle early with values that are held, and is
        read at least 3 cycles later; traces identical
+   * - bdf_group 14
+     - ``u_core_reset.stage2`` without its reset
+     - caught by the partition bench only; see below
    * - bdf_group 32
      - bit 2 of the reset-drop count inverted in the counter enable
-     - the count never exceeds two, so the mutant only opens the clock gate
-       to add zero; traces identical
-   * - bdf_group 105
+     - the count of stored bursts not yet ended is at most two, one per
+       buffer, so the mutant only opens the clock gate to add zero; the
+       largest count in any run is 2; traces identical
+   * - bdf_group 107
      - the falling-edge capture valid flop without reset
      - it is written half a cycle after reset release, before it is read;
        it would differ only in test mode; traces identical
@@ -172,25 +177,33 @@ runs, except where stated.
      - differs only in the first clk_core cycle after reset release, when the
        clear blocks the link start; traces identical
 
-In the partition's third whole sign-off run the tool's proof found mutant 1
-equivalent (no output changes under any inputs) and drew another in its
-place; in the fourth run that proof did not finish and mutant 1 stood as a
-survivor. The check passed in both runs, with the partition bench counted.
-By the design's own bench alone (the top's bench, through ``dut.u_group0``),
-which binds at a release, it caught 25 of 30
-(83.3%) in the fourth run, under the 26 that a release needs, because mutant
-14 (``u_core_reset.stage2`` of the partition without its reset) was caught
-only by the partition bench, which sees ``bst_valid`` at the partition's
-ports just after ``rst_core_n`` falls.
+The partition's figures and survivors above are from a run of design, bench
+and mutants on the RTL of commit aac2f30. With the partition bench counted
+it catches 26 of 30 (19 of 20 in control logic). By the design's own bench
+alone (the top's bench, through ``dut.u_group0``), which binds at a release,
+it catches 25 of 30 (83.3%), under the 26 that a release needs, because
+mutant 14 is caught only by the partition bench, which sees ``bst_valid`` at
+the partition's ports just after ``rst_core_n`` falls. The traces compared
+are of ``dec_*`` and the AHB outputs at every ``clk_core`` and ``hclk``
+edge, with the mutants of the sign-off's own mutated netlist.
 
-The stopped-clock part of the reset_core run now catches mutant 14 from the
-top's ports. With the mutant, the partition's ``clk_core`` side keeps its
-state until the clock runs again, its ``clk_dem`` side takes the copy that
-was waiting, and the group detects and later sends the bursts played while the
-clock was stopped. A run of design, bench and mutants on this bench gives
-26 of 30 (86.7%) in all and 19 of 20 (95.0%) in control logic by the design's
-own bench alone. No test aimed at mutant 1 has been written, and it stays
-listed until one catches it.
+With mutant 14 the partition's ``clk_core`` side is reset at the first
+``clk_core`` edge after ``rst_core_n`` falls, not at once. The top's link
+receivers and register decode are reset at once, so that edge moves no link
+word and makes no register access. When ``clk_core`` is stopped through the
+reset, the ``clk_dem`` side runs until the clock starts again, and then the
+reset handshake clears both sides, as the design does during the stop. The
+stopped-clock part of the reset_core run caught this mutant before commit
+aac2f30, when the group went on to send the bursts played during the stop,
+and no longer does. A trial of that run with a read of every group's
+``STATUS`` in the first access after the clock starts again read the same
+values with and without the mutant, because the handshake has ended by then,
+and no later access or decoder word differed.
+
+No case at the top can catch mutants 1, 7, 10, 14 or 32, the survivors of
+the top's bench in the draw over all modules, because none of them changes
+what the top's ports show. Mutant 1 changes no output at all, and the
+sign-off's proof found it equivalent in the partition's third whole run.
 
 Mutants 7 and 17 would be caught if the interface fixed link data at zero
 between words and defined how soon a released buffer may take the next
