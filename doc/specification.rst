@@ -1264,8 +1264,9 @@ All 12 runs pass on the RTL of commit aac2f30 and take about 14 s together in
 Verilator. The ``workload`` run prints ``sym_kept_pct`` 100 and
 ``dec_stream_pct`` 100. The sign-off coverage check passes at both levels
 (lines and branches at 98.6% or more) and runs in CI. The sign-off mutation
-check needs 85% of the mutants caught; the bench catches 26 of 30 in
-``bdf_group`` and 27 of 30 in ``bdf_top``. The surviving mutants and the
+check needs 85% of the mutants caught. In ``bdf_group`` the benches catch
+26 of 30 together and the top-level bench alone 25 of 30, under the release
+bar; in ``bdf_top`` the bench catches 27 of 30. The surviving mutants and the
 uncovered branches are listed in the verification record.
 
 RTL freeze
