@@ -63,12 +63,12 @@ rest on placement or global-route parasitics.
 | Clock slew at typical | 150 ps | pass (signoff-13) | pass (signoff-top-16) |
 | Slew, capacitance, antenna | kit and SDC limits | pass (signoff-13); strict antenna script not run on this build | slew on 1 SRAM input (0.610 ns against 0.595), capacitance on 1 placement buffer (331 fF against 300); 3 antenna nets (signoff-top-16, open); fifteenth pass 3 SRAM outputs over capacitance, 6 antenna nets |
 | DRC and LVS | clean | clean (signoff-13) | clean: no route violation, DRC and LVS clean (signoff-top-16) |
-| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the signoff-11 build's final netlist with the fourteenth top pass's (16 of 16 chains, 21,754 flops); fourstate (RTL of e2b072c) | SCAN SHIFT PASS, 16 of 16 chains, 21,754 flops on the sixteenth pass's final netlist (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
+| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the thirteenth build's final netlist with the top's stitched netlist of the same rebuild (16 of 16 chains, 21,786 flops); fourstate (RTL of aac2f30) | SCAN SHIFT PASS, 16 of 16 chains, 21,754 flops on the sixteenth pass's final netlist (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
 | Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% with every bench, 83.3% (25 of 30) / 95.0% by the design's own bench, under the release bar; coverage passes (signoff-13) | pass (signoff-top-16) |
 | Cells | 16,000 partition, 15,000 top own | 18,495 (19,369 with buffers and ties) (signoff-13) | 36,138 own at PENDING_DEPTH 16 (synthesis, open) |
-| Hand-off views | read back within 0.15 ns | within 0.052 ns at every mode and corner (eleventh build; not rerun on the thirteenth) | within 0.081 ns at every mode and corner (runs/views.rst) |
+| Hand-off views | read back within 0.15 ns | within 0.054 ns at every mode and corner (thirteenth build, views-readback-bdf_group) | within 0.081 ns at every mode and corner (runs/views.rst) |
 
 ## What is closed and what is open
 
