@@ -514,7 +514,7 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - signoff_bdf_top_18.rst
    * - signoff-13
      - bdf_group
-     - thirteenth build, RTL of aac2f30 (reset handshake), flow of d6d288e, from an empty folder; SIGNOFF PASS; release bars not met (mutants 25 of 30 by the design's own bench)
+     - thirteenth build, RTL of aac2f30 (reset handshake), flow of d6d288e, from an empty folder; SIGNOFF PASS; --release fails on mutants alone (25 of 30 by the design's own bench, bar 26)
      - +0.800 (slow)
      - 0
      - +0.074 ns fast

@@ -118,5 +118,24 @@ by the design's own bench::
     survivor 32 (all): rtl/bdf_group_registers.sv:390: u_registers.reset_drops[2] inverted in 'reset_drops != '0'
     survivor 107 (control): rtl/bdf_symbol_capture.sv:23: u_capture.fall_valid is never reset
 
-``signoff run --release`` was therefore not run on this build. The drc
-check took 3,796 s while the top's global route shared the machine.
+The release run on the same build (``signoff run signoff/bdf_group.toml
+--release -j 6 --out build/signoff/bdf_group_release``, commit b4bd898)
+fails on that check alone::
+
+    FAIL  mutants      1 of 2 items passed, 914 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+            note: survivor 14 (all): rtl/bdf_reset_sync.sv:11: u_core_reset.stage2 is never reset
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL bdf_group (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Mutant 14 was caught at the release of signoff-12 by the stopped-clock part
+of reset_core. With the handshake, the ``clk_core`` side that this mutant
+resets one edge late is cleared before the first access after the clock
+restarts, so the top's ports show no difference; only the partition's own
+bench, which sees ``bst_valid`` at the partition's ports, catches it. Each
+survivor was traced at the top's ports against the unmutated design in all
+runs (Verification, Mutants), and none differs there. The design is not
+changed to remove a mutant, so the release bar stays unmet on this RTL.
+
+The drc check of signoff-13 took 3,796 s while the top's global route
+shared the machine.

@@ -90,9 +90,12 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 - The top has not been built to a routed database on the partition of
   aac2f30, so no top figure below is of the present RTL; its rebuild stood
   in the global route's clock balance when the work stopped.
-- The partition's own bench catches 25 of 30 mutants, one short of the
-  release bar (`runs/signoff_bdf_group_13.rst` lists the survivors), so
-  `signoff run --release` was not run on the thirteenth build.
+- The top-level bench catches 25 of 30 of the partition's mutants, one
+  short of the release bar, so `signoff run --release` on the thirteenth
+  build fails on mutants alone (`runs/signoff_bdf_group_13.rst`). None of
+  the five survivors changes a port of the top in any run (Verification,
+  Mutants); mutant 14, caught at the last release, is now caught only by
+  the partition's own bench.
 - The top is not signed off. Its sixteenth pass
   (`runs/signoff_bdf_top_16.rst`, whole run signoff-top-16) meets setup
   and hold everywhere but leaves one SRAM input over its slew limit
