@@ -1295,17 +1295,17 @@ is not touched.
 Status
 ------
 
-The partition is signed off at its outline. The sixth build (flow of commit
-b221ea2, RTL of the freeze commit e2b072c) takes the outline of Sizes and
+The partition is signed off at its outline on the RTL of commit aac2f30.
+Its thirteenth build (flow of commit d6d288e) takes the outline of Sizes and
 areas, die 1,390.56 x 937.44 um (1,303,567 um2), and builds both trees to one
-insertion. Its sixth whole run of the sign-off command passed every check
-(run record ``signoff_bdf_group_6``) with setup +0.602 ns and hold +0.066 ns,
-and its release run passed the release bars (``release_bdf_group``). After
-routing it has 411,477 um2 of standard cells (22,820 cells, 593 of them hold
-cells, 1.12%) and 301,300 um2 of macros, at a utilization of 55.9% and a die
-aspect of 1.483. Its trees measure 1.843 to 2.045 ns on ``clk_core`` (skew
-0.201 ns) and 1.702 to 2.027 ns on ``clk_dem`` (skew 0.325 ns), by the
-project's own measurements.
+insertion. Its whole run of the sign-off command passed every check (run
+record ``signoff_bdf_group_13``) with setup +0.800 ns and hold +0.074 ns.
+After routing it has 415,677 um2 of standard cells (23,176 cells, 681 of
+them hold cells, 1.25%) and 301,300 um2 of macros, at a utilization of
+56.3% and a die aspect of 1.483. Its trees measure 2.036 ns on ``clk_core``
+(skew 0.197 ns) and 2.042 ns on ``clk_dem`` (skew 0.435 ns), by the
+project's own measurements. Its release run fails on mutants alone, 25 of
+30 by the top-level bench against 26.
 
 The top is not signed off. Its sixth pass (flow of commit ecebc24, on the
 floorplan above, the tree of Clock trees with SRAM taps within 800 um and
@@ -1320,14 +1320,16 @@ TopMetal1 spacing items, and IR drop, power, constraints, crossings,
 equivalence, the bench, mutants and coverage passed. Its hold cells are
 2.71% of its standard-cell area.
 
-Release 1.0 (tag ``v1.0``) goes out from these two databases: the
-partition signed off, the top not (run record ``release_1_0``).
+Release 1.0 (tag ``v1.0``) went out from the partition's sixth build and
+this pass of the top (run record ``release_1_0``), both on the RTL of
+commit e2b072c. The top has not yet been routed on the partition of commit
+aac2f30.
 
 The following points are open:
 
 * The top's own logic is 36,138 cells at ``PENDING_DEPTH`` = 16 and the
   present freeze, about 2.4 times the planned 15,000.
-* The partition is 18,452 cells, 15% above the 16,000 of the statement of
+* The partition is 18,495 cells, 16% above the 16,000 of the statement of
   work. The planned size above is corrected to the measured one.
 * The top die is 2,800 x 3,866.94 um, not the planned 2,800 x 3,560 um, since the partition is taller.
 * The top's timing, routing, antenna and clock-tree items above, each a row
