@@ -522,6 +522,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - 0 (drc 0)
      - 415,677
      - signoff_bdf_group_13.rst
+   * - top-19 (flow)
+     - bdf_top
+     - nineteenth pass: the top on the partition's thirteenth build (d6d288e); stopped in the global route's first clock-balance round, whose incremental route ran over three hours
+     - +0.010 at placement; -0.23 after the tree (flow)
+     - -0.40 after the tree
+     - +0.04 after the tree (flow)
+     - 0 after the first route
+     - -
+     - 1,097,503 after the tree
+     - route_bdf_top_19.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case
