@@ -26,9 +26,8 @@ it does not yet pass `signoff run --release`.
 
 The top has no routed database on the new partition. Its rebuild on the
 thirteenth build's views (`make final-bdf_top` at commit d6d288e) passed
-synthesis, placement and the clock tree, and its global route's first round
-of clock balance had not ended after more than an hour in the incremental
-route when the work stopped; that run was left to go on. The top's figures
+synthesis, placement and the clock tree, and then stalled in the global
+route's first round of clock balance (`runs/route_bdf_top_19.rst`). The top's figures
 in the table below are those of its sixteenth pass (signoff-top-16,
 `runs/signoff_bdf_top_16.rst`), built on the partition's RTL of commit
 e2b072c, before the reset mend. That pass met setup and hold at every mode
@@ -88,8 +87,11 @@ shared the machine).
 Open (each is listed in `signoff/pending` with its figure and cause):
 
 - The top has not been built to a routed database on the partition of
-  aac2f30, so no top figure below is of the present RTL; its rebuild stood
-  in the global route's clock balance when the work stopped.
+  aac2f30, so no top figure here is of the present RTL. Its nineteenth pass
+  stalled for over three hours in the incremental route of the global
+  route's first clock-balance round, where earlier passes took about 20
+  minutes for the whole balance; the buffer count and the antenna jumpers
+  were ruled out as causes (`runs/route_bdf_top_19.rst`).
 - The top-level bench catches 25 of 30 of the partition's mutants, one
   short of the release bar, so `signoff run --release` on the thirteenth
   build fails on mutants alone (`runs/signoff_bdf_group_13.rst`). None of
