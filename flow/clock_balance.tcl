@@ -102,7 +102,7 @@ proc route_balance {percentile cell} {
     if {$count} {
       detailed_placement
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     global_connect
     grt_estimate
     incr total $count
@@ -147,7 +147,7 @@ proc route_balance {percentile cell} {
   if {$leads} {
     detailed_placement
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   global_connect
   grt_estimate
   puts "grt: clock balance on the routes, $total buffers in the trees and $leads ahead of SRAM clock pins"

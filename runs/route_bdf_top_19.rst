@@ -52,3 +52,12 @@ compare it with the fourteenth pass's, then to bound the incremental
 route's effort, for example with ``-allow_congestion`` as the repair stage
 already uses, and leave congestion to the detailed router. The pass was not
 routed, and no top figure was taken from it.
+
+A third diagnostic run gave the balance's two incremental routes
+``-allow_congestion``, as the repair stage has. Round 0 then put in its 550
+buffers and the route ended within about 12 minutes::
+
+    grt: clock balance round 0, 550 buffers
+    grt: clock balance round 1 on the routes, 8402 sinks from 4.619 to 6.051 ns, median 5.145, target 5.156 ns
+
+flow/clock_balance.tcl now sets the option. The top was not run again with it.
