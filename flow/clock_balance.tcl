@@ -75,6 +75,11 @@ proc route_balance {percentile cell} {
       $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]] $target]
     set added {}
     set count 0
+    # The buffers go in on the placement estimate: with the routes' parasitics each insert_buffer reroutes the
+    # nets it has made dirty so far, and once a round had left congestion the twentieth top pass spent over 20
+    # minutes of maze routes in the next round's inserts (the nineteenth, over three hours in its first). The
+    # round's arrivals are read above, on the routes; the incremental route below routes all new nets at once.
+    estimate_parasitics -placement
     global_route -start_incremental
     foreach net $nets {
       set before [expr {[dict exists $parent $net] ? [dict get $added [dict get $parent $net]] : 0.0}]
@@ -102,7 +107,7 @@ proc route_balance {percentile cell} {
     if {$count} {
       detailed_placement
     }
-    global_route -end_incremental -allow_congestion
+    set congested [balance_route_end $round]
     global_connect
     grt_estimate
     incr total $count
@@ -122,8 +127,8 @@ proc route_balance {percentile cell} {
     }
   }
   set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $sram_clock_lead}]
-  global_route -start_incremental
-  set leads 0
+  # each pin's arrival is read on the routes first, and the buffers go in on the placement estimate, as above
+  set pins {}
   foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       continue
@@ -132,23 +137,51 @@ proc route_balance {percentile cell} {
       if {[lsearch {A_CLK B_CLK} [[$iterm getMTerm] getName]] < 0 || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set now [clock_arrival $iterm]
-      # about 0.1 ns a buffer, stopping within half of that
-      set buffers [expr {min(12, int(($target - $now) / 0.1 + 0.5))}]
-      for {set index 0} {$index < $buffers} {incr index} {
-        insert_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -buffer_cell sg13g2_buf_4 \
-          -buffer_name route_lead_${leads}
-        incr leads
-      }
-      puts [format "grt: %s/%s at %.3f ns against %.3f ns (registers' mean less the lead), %d buffers ahead" \
-        [$inst getName] [[$iterm getMTerm] getName] $now $target [expr {max(0, $buffers)}]]
+      lappend pins [list $inst $iterm [clock_arrival $iterm]]
     }
+  }
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set leads 0
+  foreach entry $pins {
+    lassign $entry inst iterm now
+    # about 0.1 ns a buffer, stopping within half of that
+    set buffers [expr {min(12, int(($target - $now) / 0.1 + 0.5))}]
+    for {set index 0} {$index < $buffers} {incr index} {
+      insert_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -buffer_cell sg13g2_buf_4 \
+        -buffer_name route_lead_${leads}
+      incr leads
+    }
+    puts [format "grt: %s/%s at %.3f ns against %.3f ns (registers' mean less the lead), %d buffers ahead" \
+      [$inst getName] [[$iterm getMTerm] getName] $now $target [expr {max(0, $buffers)}]]
   }
   if {$leads} {
     detailed_placement
   }
-  global_route -end_incremental -allow_congestion
+  set congested [balance_route_end leads]
   global_connect
   grt_estimate
   puts "grt: clock balance on the routes, $total buffers in the trees and $leads ahead of SRAM clock pins"
+  return $congested
+}
+
+# Ends an incremental route of the balance, allowing congestion, and returns the number of congested edges left
+# (the router writes no report when none is)
+proc balance_route_end {name} {
+  global out
+  set file $out/reports/congestion_balance_$name.rpt
+  file delete -force $file
+  global_route -end_incremental -allow_congestion -congestion_report_file $file
+  set edges 0
+  if {[file exists $file]} {
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr edges
+      }
+    }
+    close $report
+  }
+  puts "grt: $edges congested edges after the balance's incremental route ($name)"
+  return $edges
 }
