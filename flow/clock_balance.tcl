@@ -107,7 +107,7 @@ proc route_balance {percentile cell} {
     if {$count} {
       detailed_placement
     }
-    set congested [balance_route_end $round]
+    global_route -end_incremental -allow_congestion
     global_connect
     grt_estimate
     incr total $count
@@ -158,30 +158,8 @@ proc route_balance {percentile cell} {
   if {$leads} {
     detailed_placement
   }
-  set congested [balance_route_end leads]
+  global_route -end_incremental -allow_congestion
   global_connect
   grt_estimate
   puts "grt: clock balance on the routes, $total buffers in the trees and $leads ahead of SRAM clock pins"
-  return $congested
-}
-
-# Ends an incremental route of the balance, allowing congestion, and returns the number of congested edges left
-# (the router writes no report when none is)
-proc balance_route_end {name} {
-  global out
-  set file $out/reports/congestion_balance_$name.rpt
-  file delete -force $file
-  global_route -end_incremental -allow_congestion -congestion_report_file $file
-  set edges 0
-  if {[file exists $file]} {
-    set report [open $file]
-    while {[gets $report line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr edges
-      }
-    }
-    close $report
-  }
-  puts "grt: $edges congested edges after the balance's incremental route ($name)"
-  return $edges
 }

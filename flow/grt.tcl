@@ -127,35 +127,11 @@ grt_estimate
 # A level may balance its clock trees again on the routes (flow/clock_balance.tcl), before any repair reads them
 if {[info exists grt_clock_balance_percentile] && $grt_clock_balance_percentile ne ""} {
   source flow/clock_balance.tcl
-  set balance_congested [route_balance $grt_clock_balance_percentile $cts_balance_cell]
-  # Congestion that the balance's incremental routes leave is not left to the repairs below, whose every
-  # parasitic update reroutes their dirty nets through it: the level is routed again from scratch, with the
-  # first route's passes, and its antennas repaired again on the new routes.
-  if {$balance_congested > 0} {
-    puts "grt: $balance_congested congested edges after the clock balance; the level is routed again from scratch"
-    file delete -force $out/reports/congestion_balance.rpt
-    global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion_balance.rpt -allow_congestion
-    set overflows 0
-    if {[file exists $out/reports/congestion_balance.rpt]} {
-      set report [open $out/reports/congestion_balance.rpt]
-      while {[gets $report line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-          incr overflows
-        }
-      }
-      close $report
-    }
-    puts "grt: $overflows congested edges after the route from scratch, $overflow_limit allowed"
-    if {$overflows > $overflow_limit} {
-      error "grt: $overflows congested edges, more than the $overflow_limit the detailed router is left"
-    }
-    grt::set_congestion_iterations 3
-    repair_antennas $diode_cell -iterations 3 \
-      {*}[expr {[info exists grt_antenna_margin] ? [list -ratio_margin $grt_antenna_margin] : {}}]
-    global_connect
-    check_antennas -report_file $out/reports/grt_antenna.rpt
-    grt_estimate
-  }
+  # The balance's incremental routes allow congestion. They give no count of it: on the twentieth top pass each
+  # warned of congestion (GRT-0115), none wrote a report under the name that -congestion_report_file gave it, and
+  # the first route's report was written again during the balance with 9 congested edges. What they leave goes to
+  # the detailed router, whose violations the route stage and sign-off count.
+  route_balance $grt_clock_balance_percentile $cts_balance_cell
 }
 
 if {[info exists ::env(FLOW_GRT_SETUP)] && $::env(FLOW_GRT_SETUP)} {
