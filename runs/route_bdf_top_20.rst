@@ -50,9 +50,59 @@ from scratch was needed::
     grt: clock balance round 2, 0 buffers
     grt: clock balance on the routes, 571 buffers in the trees and 14 ahead of SRAM clock pins
 
+The congested edges were not counted: each of these incremental routes
+warned of congestion (GRT-0115), none wrote a report under the name that
+its ``-congestion_report_file`` gave it, so the count that commit 11a172c
+read stayed at 0 and the route from scratch that it gated never ran; the
+first route's report was written again during the balance and held 9
+congested edges, each horizontal and one track over its capacity, at the
+east edge of the column of banks (x 2,484 to 2,506 um, y 1,598 to 1,714
+um). Commit ec73e8b takes the
+count and the route from scratch out again and leaves that congestion to
+the detailed router, as before.
+
 The slew and capacitance repair on the routes that follows
-(``repair_design`` with the routes' parasitics) then ran for over 45
-minutes without a progress line; stack samples showed it in FastRoute's
+(``repair_design`` with the routes' parasitics) took about 60 minutes
+(320 slew, 23 fanout and 371 capacitance violations; 697 buffers in 544
+nets, 135 cells resized), against about 19 minutes for the fourteenth
+pass's whole global-route stage. Stack samples showed it in FastRoute's
 incremental reroute of each repeater's nets (``updateDirtyRoutes`` under
-``ensureWireParasitic``), whose every call also scans the whole grid's
-overflow (``getOverflow2D``). The stage was left running.
+``ensureWireParasitic``), each call scanning the whole grid's overflow
+(``getOverflow2D``). Setup repair then started from::
+
+    0* | ... | -5.828 | -438.5 | -355.2 | 1188 | u_bank6.u_macro/A_DIN[14]
+
+and printed no further line in 50 minutes. The stage was stopped.
+
+Why the routes read so slow
+---------------------------
+
+A diagnostic session outside the flow took the tree stage's database
+through the same first route and antenna repair (flow/grt.tcl up to its
+first parasitics estimate) and read the timing there, before any balance
+buffer went in: worst setup -7.45 ns at slow, TNS -1,098.65 ns, where the
+tree stage had read -0.23 ns on the placement estimate. The slew
+violators show why:
+
+* The crossbar's nets that run up the column of banks carry 0.55 to 1.16
+  pF of wire over spans of 550 to 1,200 um, 0.9 to 1.5 fF per um of
+  half-perimeter, against about 0.2 fF/um for a straight route on these
+  layers: the global route takes them four to seven times their length
+  round the banks (worst ``u_crossbar/net30999``, a buf_1 on 0.832 pF over
+  563 um; ``u_crossbar/_01904_``, a nor2_2 on 0.823 pF over 581 um).
+* ``bst_data[95:64][68]``, from ``u_group2``'s output at (1,430, 1,661) to
+  ``g_link[2].u_receive`` at about (1,530 to 1,590, 2,043 to 2,103), has
+  1.319 pF of wire, and its loads see 16.8 ns of slew.
+
+The first route needed 27 of its 50 overflow passes. Over the banks only
+Metal5 and TopMetal1 are free, and TopMetal1 has half its tracks there
+(``grt_macro_adjustments``), which the fourteenth to eighteenth passes
+used as well. The total wire length of the first route was 7,505,856 um.
+No database of the sixteenth pass is kept to compare the placements and
+first routes against, so the cause of the detours on this placement is
+not yet found. The next step is to read, on the diagnostic database (its
+guides give the same parasitics without a new route), where these nets
+run, and to compare the crossbar's placement in the gaps between banks
+with the sixteenth pass's layout picture (runs/bdf_top_route.png).
+
+No top figure was taken from this pass.
