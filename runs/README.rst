@@ -532,6 +532,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - -
      - 1,097,503 after the tree
      - route_bdf_top_19.rst
+   * - top-20 (flow)
+     - bdf_top
+     - twentieth pass: the nineteenth's tree stage taken on; the balance's buffers put in on the placement estimate (11a172c) ended the balance in 27 minutes; stopped in the global route's setup repair, which made no progress from -5.828 ns in 50 minutes
+     - -7.45 on the first global route, before the balance (diagnostic session)
+     - -1,098.65 on the first global route
+     - -
+     - 0 after the first route; 9 congested edges after the balance
+     - -
+     - -
+     - route_bdf_top_20.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

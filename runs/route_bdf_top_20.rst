@@ -98,11 +98,30 @@ The first route needed 27 of its 50 overflow passes. Over the banks only
 Metal5 and TopMetal1 are free, and TopMetal1 has half its tracks there
 (``grt_macro_adjustments``), which the fourteenth to eighteenth passes
 used as well. The total wire length of the first route was 7,505,856 um.
+A count over the same database's guides (all 60,633 routed nets) found
+86 nets whose guides run over three times their half-perimeter plus 100
+um, 34 of them starting in the 200 um tile at x 2,000 to 2,200 um, y 1,600
+to 1,800 um, inside the column. Worst are two partition outputs,
+``bst_data[95:64][64]`` and ``[68]``, at about 7,500 um of guides for 590
+um of half-perimeter. One crossbar net (``u_crossbar/net30999``, from
+(1,976, 2,194) to (1,976, 1,672) um) leaves the column to the west at x
+1,692, comes back across it on Metal3, runs down its east side at x 2,700
+to 2,786 and returns west on Metal5 at y 1,526: 4,838 um of guides over a
+span of 522 um, with none on TopMetal1. Inside the column the guides hold
+603,619 um on Metal5, 570,275 on Metal3, 267,358 on Metal2, 88,992 on
+Metal4 and only 4,327 um on TopMetal1, the one upright layer that the
+banks leave free (127,353 um on TopMetal1 over the whole die; its tracks
+are at 2.28 um). So on this placement the route almost never crosses a
+bank upright on TopMetal1, and nets that must cross one go round the
+column instead.
+
 No database of the sixteenth pass is kept to compare the placements and
 first routes against, so the cause of the detours on this placement is
-not yet found. The next step is to read, on the diagnostic database (its
-guides give the same parasitics without a new route), where these nets
-run, and to compare the crossbar's placement in the gaps between banks
-with the sixteenth pass's layout picture (runs/bdf_top_route.png).
+not yet found. The next step is to find why TopMetal1 is left
+unused over the banks (its capacity there after ``grt_macro_adjustments``
+and the TopMetal1 straps, and the via stacks from Metal3 that reach it),
+on the diagnostic database, whose guides give the same parasitics without
+a new route, and to compare with the sixteenth pass's layout picture
+(runs/bdf_top_route.png), where upright wires cross the banks.
 
 No top figure was taken from this pass.

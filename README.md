@@ -27,7 +27,11 @@ it does not yet pass `signoff run --release`.
 The top has no routed database on the new partition. Its rebuild on the
 thirteenth build's views (`make final-bdf_top` at commit d6d288e) passed
 synthesis, placement and the clock tree, and then stalled in the global
-route's first round of clock balance (`runs/route_bdf_top_19.rst`). The top's figures
+route's first round of clock balance (`runs/route_bdf_top_19.rst`); taken
+on from the tree with that stall mended (commit 11a172c), its global
+routes read setup -7.45 ns, since the crossbar's nets up the bank column
+go round the banks at four to seven times their length
+(`runs/route_bdf_top_20.rst`). The top's figures
 in the table below are those of its sixteenth pass (signoff-top-16,
 `runs/signoff_bdf_top_16.rst`), built on the partition's RTL of commit
 e2b072c, before the reset mend. That pass met setup and hold at every mode
@@ -89,9 +93,16 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 - The top has not been built to a routed database on the partition of
   aac2f30, so no top figure here is of the present RTL. Its nineteenth pass
   stalled for over three hours in the incremental route of the global
-  route's first clock-balance round, where earlier passes took about 20
-  minutes for the whole balance; the buffer count and the antenna jumpers
-  were ruled out as causes (`runs/route_bdf_top_19.rst`).
+  route's first clock-balance round (`runs/route_bdf_top_19.rst`). The
+  twentieth pass, with the balance's buffers put in on the placement
+  estimate (commit 11a172c), ended the balance in about 27 minutes, but
+  its setup repair on the routes made no progress from -5.828 ns in 50
+  minutes and was stopped. On this pass's placement the first global route
+  reads -7.45 ns at slow where the clock tree stage read -0.23 ns: the
+  crossbar's nets up the bank column take four to seven times their length
+  round the banks (one of them 4,838 um of guides over a span of 522 um),
+  and the cause on this placement is not yet found
+  (`runs/route_bdf_top_20.rst`).
 - The top-level bench catches 25 of 30 of the partition's mutants, one
   short of the release bar, so `signoff run --release` on the thirteenth
   build fails on mutants alone (`runs/signoff_bdf_group_13.rst`). None of
