@@ -115,6 +115,28 @@ are at 2.28 um). So on this placement the route almost never crosses a
 bank upright on TopMetal1, and nets that must cross one go round the
 column instead.
 
+The same first route, run again with the global route's heatmap written
+for each layer (scripts/route_first.tcl with ROUTE_HEATMAPS=1; the same
+7,505,856 um of wire, so the route repeats exactly), reads TopMetal1 at
+66.7% in 28,046 and at 75% in 5,267 of the column's 33,790 tiles of 7.2
+um, and at 100% in 477; Metal2, Metal3 and Metal4 read 100% in 68 to 73%
+of the column's tiles, the banks' own area. TopMetal1 has about three
+tracks across a tile, so a reading that is the same over every bank,
+whatever crosses it, suggests that two of them are taken before any net
+(the half cut of ``grt_macro_adjustments`` and the layer's own 0.05) and
+that one track a tile is left for signals: about 109 upright crossings
+over the column's 785 um, less those under the TopMetal1 straps. The
+guides' 4,327 um on TopMetal1 inside the column are still far below that,
+so capacity alone does not explain the detours; the way up to TopMetal1,
+through Metal5, which reads 64.7% at the median and 94.4% at the 90th
+percentile over the column, may. This is a reading of the heatmap and
+the guides, not yet a tested cause.
+
+The diagnostic scripts are committed: scripts/route_first.tcl (the first
+route and its heatmaps, 19 minutes) and scripts/route_detours.tcl (the
+count of detours and the guides by layer, about 3 minutes), both outside
+the flow.
+
 No database of the sixteenth pass is kept to compare the placements and
 first routes against, so the cause of the detours on this placement is
 not yet found. The next step is to find why TopMetal1 is left
