@@ -133,7 +133,8 @@ percentile over the column, may. This is a reading of the heatmap and
 the guides, not yet a tested cause.
 
 The diagnostic scripts are committed: scripts/route_first.tcl (the first
-route and its heatmaps, 19 minutes) and scripts/route_detours.tcl (the
+route and its heatmaps, 19 minutes for the route; its run gave the same
+-7.45 ns, TNS -1,098.65 ns and heatmaps as the diagnostic session above) and scripts/route_detours.tcl (the
 count of detours and the guides by layer, about 3 minutes), both outside
 the flow.
 
