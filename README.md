@@ -86,8 +86,8 @@ report by cause (both levels under 10%); CI (`make ci`, 8 passed, 0 failed
 at commit d5826fb, again at 0ed7421, at a03c2ea, and at 18979ea from a
 fresh clone, at 84c2591 and at 95ff939 from a fresh clone with an empty
 home folder, and at 72c6f8a from a fresh clone in 1,303 s while other runs
-shared the machine, and at 11a172c from a fresh clone with an empty home
-folder in 1,268 s).
+shared the machine, at 11a172c from a fresh clone with an empty home
+folder in 1,268 s, and at 762079e the same way in 1,186 s).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
