@@ -547,8 +547,10 @@ Scheduling
 
 A burst's deadline is the time base at the cycle its first link word is
 accepted plus the terminal's deadline offset, modulo ``2^24``. Deadline ``a``
-is earlier than ``b`` when ``(a - b) mod 2^24 >= 2^23``. The order of two
-deadlines ``2^23`` or more apart is free. Among complete, ungranted entries
+is earlier than ``b`` when ``(a - b) mod 2^24 >= 2^23``. When the deadlines
+of the eligible entries do not all lie within one interval of ``2^23``
+consecutive values modulo ``2^24``, the order in which they are granted is
+free. Among complete, ungranted entries
 whose terminal has fewer bursts in the decoders than its limit, the earliest
 deadline is granted to a free decoder port, at most one grant per cycle; equal
 deadlines go to the lower entry index, and the lowest free port number is used.
