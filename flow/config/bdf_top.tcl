@@ -33,8 +33,9 @@ set place_routability_driven 1
 set image_density_map 1
 
 # routing
-# the banks leave only Metal5 and TopMetal1 to cross the column, so those
-# layers keep nearly all their tracks; never 0, which the router reads as unblocked
+# the banks leave only Metal5 and TopMetal1 to cross the column, so those layers keep nearly all their tracks
+# (the router floors each edge's reduced capacity, so TopMetal1's three 2.28 um tracks in a 7.2 um tile become
+# two at 0.05, about what its width and spacing of 3.28 um allow)
 # With Metal3 at 0.5, 14 tiles still overflowed after 50 iterations, all at the west mouth of the
 # middle pair's channel, where the crossbar's read data turns into the channel.
 # On the sixth partition's taller stack, with Metal3 at 0.3, 4 edges on Metal5 stayed over after 50 passes, and
@@ -43,7 +44,13 @@ set image_density_map 1
 # ended its 50 passes with 14 vertical edges one track over (43 on Metal4), in one row of the strip between the
 # third partition and bank 4, while Metal2 stood at 41% of its derated tracks: Metal2 at 0.55 gives each
 # vertical edge one more Metal2 track than 0.65.
-set grt_adjustments {Metal2 0.55 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+# On the twentieth pass's placement the first route needed 27 overflow passes and took 86 nets round the bank
+# column at over three times their half-perimeter (setup -7.45 ns at slow): the strips beside the column were
+# full on Metal2 and Metal4, which carry them upright, at mid-height, and the router pushed nets out of the
+# column's TopMetal1 as well. Metal2 at 0.4 (9 of 15 tracks a tile, against 6 at 0.55) with the column's
+# TopMetal1 uncut (below) routed the same placement after 5 passes, 6,978,060 um against 7,505,856, no net over
+# three times its half-perimeter, -2.60 ns before any repair (runs/route_bdf_top_21.rst).
+set grt_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
 # global route: clock nets on Metal4 to TopMetal1. On Metal2 upwards, the fifth pass's tree, balanced at the
 # placement estimate (registers 4.07 to 4.72 ns), came out 0.29 ns later at the median and up to 1.52 ns later on
@@ -116,12 +123,11 @@ set cts_gate_clone_gap 400
 # legalization (flow/gpl.tcl); the thirteenth placement left bank 4's bit-mask ties up to 1,692 um away
 set tie_beside_macro_pins 1
 
-# global route: over the bank column only TopMetal1 runs upright, and its 2.28 um tracks are closer than its
-# width and spacing (3.28 um), so only every other track can carry a wire beside another; half of them go
-# (flow/grt.tcl). The thirteenth pass's route ended with 82 violations, all over the middle of five banks
-# (x 2,100 to 2,300 um), on crossbar nets that cross the banks, where the global route had seen no congestion.
-set grt_macro_box_cells RM_IHPSG13_1P_512x64_c2_bm_bist
-set grt_macro_adjustments {TopMetal1 0.5}
+# global route: no further cut of TopMetal1 over the bank column (grt_macro_adjustments, flow/grt.tcl). The
+# thirteenth to twentieth passes halved it there, since its tracks are closer than its width and spacing; that
+# left one track a tile (7.2 um) over the banks, and on the twentieth pass's placement the first route carried
+# 4,327 um of TopMetal1 guides inside the column, where the layer could hold about 240,000. Uncut, with Metal2 at
+# 0.4, the same route carried 125,078 um there (runs/route_bdf_top_21.rst).
 
 # ECO: the second functional pass puts a buffer beside each SRAM output pin whose routed net comes within 10% of
 # the pin's capacitance limit (flow/eco.tcl); the fifteenth pass left three DOUT pins at up to 67.47 fF against 64
