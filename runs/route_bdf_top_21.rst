@@ -1,0 +1,140 @@
+Twenty-first top pass: the global route's layer settings, judged at the first route
+====================================================================================
+
+Why the twentieth pass's routes went round the bank column
+-----------------------------------------------------------
+
+The twentieth pass's first global route (runs/route_bdf_top_20.rst) took 86
+nets round the bank column and read setup -7.45 ns at slow. Three readings
+of its database (the first route with its antenna repair,
+``5_1_first.odb`` of scripts/route_first.tcl) placed the cause:
+
+* The global route's own grid (``dbGCellGrid``, capacity and use of each
+  7.2 um tile and layer, use counting the tracks that the adjustments
+  take) showed Metal2, Metal4 and TopMetal1 at their full capacity in the
+  strips beside the column at mid-height (x 1,600 and 2,600 um, y 1,800
+  um), and TopMetal1 over the banks at two of three tracks in use, that
+  is, with the one track that the half cut of ``grt_macro_adjustments``
+  and the layer's own 0.05 leave (the router floors each reduced edge
+  capacity) still free.
+* The guides that cross horizontal lines through the strip west of the
+  column (x 1,440 to 1,720 um) numbered 649 to 799 upright nets at y 1,400
+  to 2,300 um, most of them on Metal2 and Metal4, led by the crossbar
+  (229 to 271 nets) and the four link receivers (51 to 113 each).
+* Inside the column the guides held 4,327 um on TopMetal1, where one track
+  a tile over the column's 109 tiles and 2,230 um would hold about
+  240,000 um. The negotiation had emptied the column's TopMetal1 and
+  pushed the nets into strips that were already full, so they went
+  further round.
+
+The partition's views are the only input that differs from the sixteenth
+and eighteenth passes, whose routes crossed the banks on TopMetal1 (the
+sixteenth pass's picture, ``bdf_top_route.png``) with the same settings;
+how the new views moved the placement was not traced.
+
+Trials at the first route
+-------------------------
+
+Each trial took a copy of the twentieth pass's tree-stage database
+(``4_cts.odb`` of the flow of commit d6d288e) through
+scripts/route_first.tcl with one change to the top's settings, in a
+scratch worktree of commit 68df254, at eight threads; setup is the worst
+slack at slow on the first route's parasitics, after the antenna repair
+and before any balance or repair. The detours are nets whose guides run
+over three times their half-perimeter plus 100 um
+(scripts/route_detours.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow passes
+     - Wire (um)
+     - Setup (ns)
+     - TNS (ns)
+     - Detours
+   * - twentieth pass's settings (Metal2 0.55, TopMetal1 halved over the column)
+     - 27
+     - 7,505,856
+     - -7.45
+     - -1,098.65
+     - 86
+   * - TopMetal1 not halved over the column
+     - 16
+     - 7,424,632
+     - -4.28
+     - -472.57
+     - 49
+   * - TopMetal1 tracks at 3.28 um (width plus spacing), its adjustment 0, not halved
+     - 35
+     - 7,582,924
+     - -14.71
+     - -1,003.53
+     - not counted
+   * - the CUGR router (``global_route -use_cugr``), settings as the pass
+     - (17,231 wire overflows left)
+     - 7,834,939
+     - -13.52
+     - -5,771.14
+     - not counted
+   * - Metal2 at 0.4, TopMetal1 halved
+     - 43
+     - 7,245,374
+     - -3.84
+     - -572.03
+     - not counted
+   * - Metal2 at 0.3, TopMetal1 halved
+     - 26
+     - 7,137,871
+     - -2.45
+     - -318.57
+     - not counted
+   * - Metal2 at 0.4, TopMetal1 not halved
+     - 5
+     - 6,978,060
+     - -2.60
+     - -105.68
+     - 0
+
+With Metal2 at 0.4 (9 of the 15 tracks a tile, against 6 at 0.55) and
+TopMetal1 uncut, the first route took 47 seconds against 19 minutes,
+carried 125,078 um of TopMetal1 inside the column, and no net went round
+it. Its worst path is a crossbar ``nand4_1`` on 0.258 pF to the buffer
+beside ``u_bank6.u_macro/A_DIN[38]`` (4.55 ns of slew), which the global
+route stage's slew repair is there to mend. Commit 005a7a9 sets these two
+changes in the top's settings. TopMetal1 keeps its 0.05, which leaves two
+of its three 2.28 um tracks a tile everywhere, about what its width and
+spacing of 3.28 um allow; the thirteenth pass's first detailed route had
+ended at 16 violations without the half cut and at 0 with it, so the
+detailed route of this pass is the test of that.
+
+The pass
+--------
+
+Since the top's settings are an input of each of its stages, the top was
+built again from synthesis with ``make final-bdf_top`` at commit 005a7a9.
+Synthesis, floorplan, placement and the tree stage gave the same databases
+as the twentieth pass (``4_cts.odb`` byte for byte the same as the copy the
+trials ran on). The partition's global route ran again, since flow/grt.tcl
+had changed in comments since its thirteenth build, and wrote a database
+byte for byte the same as that build's, so the partition's later stages
+stayed up to date.
+
+The global-route stage took 847 s (the twentieth pass's had been stopped
+after over two hours)::
+
+    [INFO GRT-0018] Total wirelength: 6978060 um
+    grt: 0 congested edges after global routing, 20 allowed
+    grt: clock balance round 0 on the routes, 8402 sinks from 4.068 to 4.982 ns, median 4.675, target 4.886 ns
+    grt: clock balance round 2 on the routes, 8402 sinks from 4.380 to 4.982 ns, median 4.869, target 4.886 ns
+    grt: clock balance on the routes, 793 buffers in the trees and 11 ahead of SRAM clock pins
+    (slew and capacitance repair: 361 buffers in 355 nets, 37 cells resized)
+    (setup repair from -1.184 ns, 415 endpoints: 99 buffers, 244 cells upsized)
+    timing: clk_core setup WNS 0.000 ns, TNS 0.000 ns, 16 endpoints
+    timing: clk_core hold WNS 0.040 ns, TNS 0.000 ns, 0 endpoints
+    timing: clk_dem setup WNS 2.619 ns; hold WNS 1.166 ns
+    timing: hclk setup WNS 0.204 ns; hold WNS 0.096 ns
+
+The 16 clk_core endpoints at 0.000 ns are the scan chains' lockup latches,
+which borrow time. The balance's target on the routes, 4.886 ns, is 0.27 ns
+below the twentieth pass's 5.156 ns on the same tree.
