@@ -92,6 +92,8 @@ views-early: place-bdf_group
 
 # the top repairs setup on the global routes' parasitics too (see flow/grt.tcl)
 GRT_SETUP_bdf_top := 1
+# and leaves its detailed route TopMetal1 tracks at the layer's width plus spacing (see flow/grt.tcl)
+DRT_TOPMETAL1_PITCH_bdf_top := 3.28
 
 # global route, antenna repair and the timing read that decide whether detailed routing starts
 # With scan_en and test_mode free, as at placement and in the tree stage: held by case analysis, the scan
@@ -101,7 +103,8 @@ grt-%: cts-%
 	  -i "build/$*/4_cts.odb $(call sdc_files,$*) flow/grt.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/timing_setup.tcl flow/timing_report.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
 	  -o "build/$*/5_1_grt.odb build/$*/reports/grt_timing.rpt" \
 	  -- env $(call env,$*) BDF_SCAN_FREE=1 FLOW_CORNERS="slow fast" FLOW_SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN_$*) \
-	    $(if $(GRT_SETUP_$*),FLOW_GRT_SETUP=1) $(OPENROAD) flow/grt.tcl
+	    $(if $(GRT_SETUP_$*),FLOW_GRT_SETUP=1) $(if $(DRT_TOPMETAL1_PITCH_$*),FLOW_DRT_TOPMETAL1_PITCH=$(DRT_TOPMETAL1_PITCH_$*)) \
+	    $(OPENROAD) flow/grt.tcl
 	@grep -h "^timing:\|overflow\|^grt:\|violations" build/$*/logs/5_1_grt.log | grep -v "^\[INFO GRT-0" | tail -20
 
 # the top's router stops after 20 passes (see flow/drt.tcl)

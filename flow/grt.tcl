@@ -177,4 +177,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# A level may give its detailed router TopMetal1 tracks at the layer's width plus spacing (FLOW_DRT_TOPMETAL1_PITCH,
+# um) once its global route has planned on the kit's 2.28 um tracks, two of three a tile after the layer's 0.05.
+# On the kit's tracks neighbouring wires cannot both be drawn, and the top's twenty-first pass's first detailed
+# route stood at 2,306 violations after 10 passes, all over the middle of the bank column (runs/route_bdf_top_21.rst).
+# The later stages' incremental global routes see the new tracks too.
+if {[info exists ::env(FLOW_DRT_TOPMETAL1_PITCH)] && $::env(FLOW_DRT_TOPMETAL1_PITCH) ne ""} {
+  set pitch $::env(FLOW_DRT_TOPMETAL1_PITCH)
+  set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $topmetal1]
+  make_tracks TopMetal1 -x_offset [expr {$pitch / 2.0}] -x_pitch $pitch -y_offset [expr {$pitch / 2.0}] -y_pitch $pitch
+  puts "grt: TopMetal1 tracks at $pitch um for the detailed route"
+}
+
 write_db $out/5_1_grt.odb

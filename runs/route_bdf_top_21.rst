@@ -89,6 +89,18 @@ over three times their half-perimeter plus 100 um
      - -2.45
      - -318.57
      - not counted
+   * - Metal2 at 0.5, TopMetal1 not halved (run during the pass's detailed route)
+     - 6
+     - 7,111,900
+     - -3.14
+     - -209.89
+     - not counted
+   * - Metal2 at 0.45, TopMetal1 not halved (the same)
+     - 21
+     - 7,276,514
+     - -3.95
+     - -372.93
+     - not counted
    * - Metal2 at 0.4, TopMetal1 not halved
      - 5
      - 6,978,060
