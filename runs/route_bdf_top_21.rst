@@ -156,19 +156,20 @@ First detailed route, on the kit's TopMetal1 tracks
 
 The route stage (20 passes at most, violations written after each) went::
 
-    pass          0       1       2      3      4      5      6      7      8      9
-    violations    40,133  15,262  15,042  2,672  2,619  2,534  2,482  2,455  2,306  (10th running)
+    pass          0       1       2       3      4      5      6      7      8      9
+    violations    40,133  15,262  15,042  3,088  2,672  2,619  2,534  2,482  2,455  2,306
 
 After pass 2 the Metal2 items were gone (Metal2 at 0.4 left the router
-room there). The 2,306 after pass 9 (``drt_violations.rpt-9.rpt``) lay
+room there). The 2,306 after pass 9 (``drt_violations.rpt-9.rpt``, the router's own
+numbering from 1 after pass 0) lay
 all inside the bank column at x 2,000 to 2,400 um and y 1,700 to 2,800
 um, over the banks where the crossbar's nets cross them: TopMetal1 257
 spacing items and 216 shorts, Metal4 1,032 shorts and 214 spacing items
 (signal wires over the banks against their Metal4 supply pins, such as
 ``net27935`` on ``VSS`` of ``u_bank2.u_macro`` at x 2,094.6 um),
 Metal5 324 shorts and 180 spacing items, and 79 Via4 cut spacing items.
-The count fell by 50 to 150 a pass, so the stage was stopped in its tenth
-pass.
+From pass 4 the count fell by 25 to 150 a pass, so the stage was stopped in
+its tenth pass.
 
 The global route plans two TopMetal1 wires a tile of 7.2 um there, but on
 the kit's 2.28 um tracks two neighbouring tracks cannot both carry a
