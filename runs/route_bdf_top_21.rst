@@ -160,8 +160,7 @@ The route stage (20 passes at most, violations written after each) went::
     violations    40,133  15,262  15,042  3,088  2,672  2,619  2,534  2,482  2,455  2,306
 
 After pass 2 the Metal2 items were gone (Metal2 at 0.4 left the router
-room there). The 2,306 after pass 9 (``drt_violations.rpt-9.rpt``, the router's own
-numbering from 1 after pass 0) lay
+room there). The 2,306 after pass 9 (``drt_violations.rpt-9.rpt``) lay
 all inside the bank column at x 2,000 to 2,400 um and y 1,700 to 2,800
 um, over the banks where the crossbar's nets cross them: TopMetal1 257
 spacing items and 216 shorts, Metal4 1,032 shorts and 214 spacing items
