@@ -180,3 +180,33 @@ global route has already planned on the kit's tracks: at 3.28 um a tile
 holds two or three tracks, each of which can carry a wire beside its
 neighbour. The global-route stage ran again for it (the same routes), and
 the detailed route after it.
+
+Detailed route on TopMetal1 tracks of 3.28 um
+---------------------------------------------
+
+The global-route stage ran again with the new setting (904 s, the same
+routes and figures, then ``grt: TopMetal1 tracks at 3.28 um for the
+detailed route``) and the route stage after it (6,839 s in all)::
+
+    first route, violations after each pass (passes 0 to 19):
+      38,238 13,660 12,585 803 424 393 386 376 360 301 259 117 78 77 77 73 73 106 76 75
+    (check_antennas: 177 nets; 422 diodes; second route)
+    second route, each count the router printed:
+      9,104 2,004 1,550 230 208 197 193 181 172 171 146 143 143 142 76 76 75 75 75 75 75
+    (check_antennas after it: 18 nets)
+
+The first route's TopMetal1 items went from 473 after pass 9 to none: the
+75 violations left after the second route are Metal4 shorts (33) and
+spacing items (6), Metal5 shorts (17) and spacing items (14) and Via4 cut
+spacing items (5), all inside the column at x 2,200 to 2,400 um and y
+1,700 to 1,900 um or about y 2,100 um, on eight crossbar nets against the
+banks' supply pins (``VDD``, ``VSS``) where the nets come down from
+TopMetal1 at a pair's channel beside a bank's edge. Each of them fans out
+from one buffer outside the column to gates in two to three pairs' channels;
+worst ``u_crossbar/net30785`` (21 items; a buf_4 at x 1,638 um to eight
+nand2_1 in the channels at y 1,642 to 2,761 um), ``u_crossbar/net34524``
+(15) and ``u_crossbar/net39040`` (14).
+
+The ECO passes (hold alone, then sizing and the SRAM outputs' buffers), the
+repair stage and the final stage follow under the same ``make``; their
+figures and the sign-off of this pass are not in this record.
