@@ -1322,8 +1322,13 @@ equivalence, the bench, mutants and coverage passed. Its hold cells are
 
 Release 1.0 (tag ``v1.0``) went out from the partition's sixth build and
 this pass of the top (run record ``release_1_0``), both on the RTL of
-commit e2b072c. The top has not yet been routed on the partition of commit
-aac2f30.
+commit e2b072c. On the partition of commit aac2f30 the top's twenty-first
+pass (run record ``route_bdf_top_21``) is routed, with Metal2 at 0.4 and
+TopMetal1 uncut over the bank column in the global route and TopMetal1
+tracks of 3.28 um, the layer's width plus spacing, in the detailed route.
+Its route ends with 75 violations on eight crossbar nets beside the banks'
+edges and 18 antenna nets, and it is not yet through its ECO, repair
+stage and sign-off.
 
 The following points are open:
 

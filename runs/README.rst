@@ -542,6 +542,16 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - -
      - -
      - route_bdf_top_20.rst
+   * - top-21 (flow)
+     - bdf_top
+     - twenty-first pass: Metal2 at 0.4 and TopMetal1 uncut over the bank column in the global route (005a7a9), TopMetal1 tracks at 3.28 um for the detailed route (be25f39); built from synthesis; routed, ECO, repair and sign-off not yet in this table
+     - -2.60 on the first global route; 0.000 after the global-route stage (lockup latches)
+     - -105.68 on the first global route; 0 after the stage
+     - +0.040 after the global-route stage (flow)
+     - 0
+     - 75 router violations after the route stage; 18 antenna nets
+     - -
+     - route_bdf_top_21.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

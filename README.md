@@ -24,14 +24,21 @@ folder, ended SIGNOFF PASS with the bench's new reset cases
 bench alone it catches 25 of 30 mutants, one short of the release bar, so
 it does not yet pass `signoff run --release`.
 
-The top has no routed database on the new partition. Its rebuild on the
-thirteenth build's views (`make final-bdf_top` at commit d6d288e) passed
-synthesis, placement and the clock tree, and then stalled in the global
-route's first round of clock balance (`runs/route_bdf_top_19.rst`); taken
-on from the tree with that stall mended (commit 11a172c), its global
-routes read setup -7.45 ns, since the crossbar's nets up the bank column
-go round the banks at four to seven times their length
-(`runs/route_bdf_top_20.rst`). The top's figures
+The top has no signed-off database on the new partition. Its nineteenth
+and twentieth passes stopped in the global route (`runs/route_bdf_top_19.rst`,
+`runs/route_bdf_top_20.rst`): on this placement the strips beside the bank
+column were full on Metal2 and Metal4, the half cut of TopMetal1 over the
+banks had emptied that layer there, and the crossbar's nets went round the
+column (setup -7.45 ns on the first route). The twenty-first pass
+(`runs/route_bdf_top_21.rst`) routes with Metal2 at 0.4 and TopMetal1
+uncut over the column (commit 005a7a9), chosen from seven trials at the
+first route, and gives the detailed router TopMetal1 tracks at the layer's
+width plus spacing (commit be25f39). Its global-route stage ends at setup
+0.000 ns (the scan lockup latches) and hold +0.040 ns in 847 s, and its
+detailed route ends with 75 violations on eight crossbar nets against the
+banks' supply pins and 18 antenna nets (flow of commit be25f39). Its ECO,
+repair stage, final stage and sign-off had not finished when this was
+written. The top's figures
 in the table below are those of its sixteenth pass (signoff-top-16,
 `runs/signoff_bdf_top_16.rst`), built on the partition's RTL of commit
 e2b072c, before the reset mend. That pass met setup and hold at every mode
@@ -87,23 +94,22 @@ at commit d5826fb, again at 0ed7421, at a03c2ea, and at 18979ea from a
 fresh clone, at 84c2591 and at 95ff939 from a fresh clone with an empty
 home folder, and at 72c6f8a from a fresh clone in 1,303 s while other runs
 shared the machine, at 11a172c from a fresh clone with an empty home
-folder in 1,268 s, and at 762079e the same way in 1,186 s).
+folder in 1,268 s, at 762079e the same way in 1,186 s, and at 005a7a9
+the same way in 1,043 s).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-- The top has not been built to a routed database on the partition of
-  aac2f30, so no top figure here is of the present RTL. Its nineteenth pass
-  stalled for over three hours in the incremental route of the global
-  route's first clock-balance round (`runs/route_bdf_top_19.rst`). The
-  twentieth pass, with the balance's buffers put in on the placement
-  estimate (commit 11a172c), ended the balance in about 27 minutes, but
-  its setup repair on the routes made no progress from -5.828 ns in 50
-  minutes and was stopped. On this pass's placement the first global route
-  reads -7.45 ns at slow where the clock tree stage read -0.23 ns: the
-  crossbar's nets up the bank column take four to seven times their length
-  round the banks (one of them 4,838 um of guides over a span of 522 um),
-  and the cause on this placement is not yet found
-  (`runs/route_bdf_top_20.rst`).
+- The top is not signed off on the partition of aac2f30, so no top figure
+  in the table is of the present RTL. Its nineteenth pass stalled in the
+  global route's first clock-balance round, and its twentieth, with the
+  balance mended (commit 11a172c), read -7.45 ns on its first global route
+  because the crossbar's nets went round the bank column. The twenty-first
+  pass mends the routes (Metal2 at 0.4, TopMetal1 uncut over the column,
+  TopMetal1 tracks of 3.28 um for the detailed route): global-route stage
+  setup 0.000 ns and hold +0.040 ns, and a detailed route with 75
+  violations on eight crossbar nets where they come down from TopMetal1
+  beside a bank's edge, and 18 antenna nets. Its ECO, repair stage, final
+  stage and sign-off were not finished (`runs/route_bdf_top_21.rst`).
 - The top-level bench catches 25 of 30 of the partition's mutants, one
   short of the release bar, so `signoff run --release` on the thirteenth
   build fails on mutants alone (`runs/signoff_bdf_group_13.rst`). None of
@@ -117,8 +123,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   buf_1 of the crossbar on 331 fF against 300, and 3 nets over the antenna
   ratio after the round of diodes on the routed wires. What closed on the
   way: the ties of the SRAM bit-mask pins stand beside their pins, the
-  global route takes half of TopMetal1's off-pitch tracks away over the
-  bank column (route, DRC and LVS clean since), the ECO repairs hold
+  global route took half of TopMetal1's off-pitch tracks away over the
+  bank column (route, DRC and LVS clean since; the twenty-first pass's flow
+  leaves them and routes TopMetal1 in detail on 3.28 um tracks instead), the ECO repairs hold
   alone on its first pass (its third run with slew and setup repair had
   taken setup from -0.168 to -1.307 ns: a buf_1 on a net that had no wires
   yet, routed to 0.496 pF; `runs/route_bdf_top_13.rst`), and its second
@@ -130,8 +137,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   replaced by the routed repair stage (`make fix-bdf_top`), which reroutes
   only the nets it changes (eighteenth pass, flow figures only).
   TopMetal1 tracks at the layer's width plus
-  spacing were tried and not kept: the clock trees took longer ways round
-  the column.
+  spacing were tried for the global route and not kept: the clock trees
+  took longer ways round the column (the layer's 0.05 adjustment leaves one
+  of two such tracks a tile).
 - The top's clk_core insertion is 5.306 ns against 5.1 at the top's
   registers (skew 0.576 ns, met) and its skew through the hierarchy 0.847
   ns against 0.8; the global route's balance raises every subtree to the
