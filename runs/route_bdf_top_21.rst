@@ -207,6 +207,17 @@ worst ``u_crossbar/net30785`` (21 items; a buf_4 at x 1,638 um to eight
 nand2_1 in the channels at y 1,642 to 2,761 um), ``u_crossbar/net34524``
 (15) and ``u_crossbar/net39040`` (14).
 
-The ECO passes (hold alone, then sizing and the SRAM outputs' buffers), the
-repair stage and the final stage follow under the same ``make``; their
-figures and the sign-off of this pass are not in this record.
+The ECO's first pass (hold alone) read the routed wires as::
+
+    eco: before, bdf_top.func.sdc: hold -0.100 ns (4 endpoints), setup -0.300 ns
+
+against -0.092 ns and -0.276 ns on the fourteenth pass's route. The rest of
+the ECO (its route, then the second pass of sizing and the SRAM outputs'
+buffers), the repair stage and the final stage follow under the same
+``make``; their figures and the sign-off of this pass are not in this
+record.
+
+Not yet tried for the 75 violations: keeping Metal4 and Metal5 off a strip
+along each bank's channel-facing edge in the global route, so that the
+wires come down from TopMetal1 further into the channel, or splitting these
+nets by pair so that fewer of them come down beside one bank.
