@@ -221,3 +221,7 @@ Not yet tried for the 75 violations: keeping Metal4 and Metal5 off a strip
 along each bank's channel-facing edge in the global route, so that the
 wires come down from TopMetal1 further into the channel, or splitting these
 nets by pair so that fewer of them come down beside one bank.
+
+``bdf_top_route_21.png`` is the route stage's database (``5_route.odb``)
+drawn by flow/image.tcl: the upright wires over the banks are TopMetal1,
+which now crosses every bank of the column's middle.
