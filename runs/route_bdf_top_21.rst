@@ -224,4 +224,4 @@ nets by pair so that fewer of them come down beside one bank.
 
 ``bdf_top_route_21.png`` is the route stage's database (``5_route.odb``)
 drawn by flow/image.tcl: the upright wires over the banks are TopMetal1,
-which now crosses every bank of the column's middle.
+which now crosses the banks over the middle of the column.
