@@ -94,8 +94,10 @@ at commit d5826fb, again at 0ed7421, at a03c2ea, and at 18979ea from a
 fresh clone, at 84c2591 and at 95ff939 from a fresh clone with an empty
 home folder, and at 72c6f8a from a fresh clone in 1,303 s while other runs
 shared the machine, at 11a172c from a fresh clone with an empty home
-folder in 1,268 s, at 762079e the same way in 1,186 s, and at 005a7a9
-the same way in 1,043 s).
+folder in 1,268 s, at 762079e the same way in 1,186 s, at 005a7a9
+the same way in 1,043 s, and at 5c29e68, with the detailed route's
+TopMetal1 tracks, the same way in 1,476 s while the top's ECO shared the
+machine).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
