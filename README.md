@@ -31,7 +31,7 @@ column were full on Metal2 and Metal4, the half cut of TopMetal1 over the
 banks had emptied that layer there, and the crossbar's nets went round the
 column (setup -7.45 ns on the first route). The twenty-first pass
 (`runs/route_bdf_top_21.rst`) routes with Metal2 at 0.4 and TopMetal1
-uncut over the column (commit 005a7a9), chosen from seven trials at the
+uncut over the column (commit 005a7a9), chosen from eight trials at the
 first route, and gives the detailed router TopMetal1 tracks at the layer's
 width plus spacing (commit be25f39). Its global-route stage ends at setup
 0.000 ns (the scan lockup latches) and hold +0.040 ns in 847 s, and its
