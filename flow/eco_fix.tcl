@@ -2,8 +2,10 @@
 # Each ECO pass (flow/eco.tcl) routes every wire again from the guides, which moves timing on nets it never
 # touched. Here the drivers of pins over their slew or capacitance limit at slow are upsized within their family,
 # only those cells are legalized (every other cell is locked), only the nets on their pins lose their wires, and
-# the detailed router routes those nets among the others. Rounds of diodes follow until check_antennas, the
-# antenna check of sign-off, reads no net over the ratio, or the rounds run out.
+# the detailed router routes those nets among the others. Where the input still holds the router's violations
+# (its markers), the router runs here even with no net changed, and starts again on them from its first pass.
+# Rounds of diodes follow until check_antennas, the antenna check of sign-off, reads no net over the ratio, or
+# the rounds run out.
 # Extraction drops the router's patches (minimum-area fills) from the database, so the parasitics come from a
 # session of their own (FLOW_FIX_STEP=parasitics) and the repair session reads them without extracting.
 #   FLOW_FIX_IN              routed database
@@ -140,6 +142,13 @@ proc find_inst {name} {
 
 puts [format "fix: before, functional mode: setup %.3f ns, hold %.3f ns (%d endpoints)" \
   [worst max] [worst min] [misses min]]
+# the violations that the input's last detailed route left, from its markers
+proc router_violations {block} {
+  set category [$block findMarkerCategory DRC]
+  return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+set violations_in [router_violations $block]
+puts "fix: $violations_in router violations in the input"
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
@@ -212,7 +221,11 @@ set drt_options {}
 if {[info exists ::env(FLOW_DRT_END_ITER)] && $::env(FLOW_DRT_END_ITER) ne ""} {
   lappend drt_options -droute_end_iter $::env(FLOW_DRT_END_ITER)
 }
-if {[dict size $touched]} {
+# A new run of the router starts from its first pass, whose search windows are the widest, where the violations
+# are: on the twenty-first top pass's route, 75 violations that its last eight passes had left were down to 1
+# after that first pass and to 0 after the fourth, with no net's wires removed (runs/route_bdf_top_21.rst).
+set routed_here [expr {[dict size $touched] || $violations_in}]
+if {$routed_here} {
   detailed_route -output_drc $out/reports/fix_drt_violations.rpt -verbose 1 {*}$drt_options
 }
 
@@ -240,8 +253,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 set left [check_antennas -report_file $out/reports/fix_antenna.rpt]
 puts "fix: $diodes diodes added, $left nets over the antenna ratio left"
+puts "fix: [router_violations $block] router violations left"
 
-if {![llength $resized] && !$diodes} {
+if {!$routed_here && !$diodes} {
   # nothing changed: the input goes on as it was
   file copy -force $::env(FLOW_FIX_IN) $::env(FLOW_FIX_OUT)
   puts "fix: nothing to repair"
