@@ -217,10 +217,38 @@ buffers), the repair stage and the final stage follow under the same
 ``make``; their figures and the sign-off of this pass are not in this
 record.
 
-Not yet tried for the 75 violations: keeping Metal4 and Metal5 off a strip
-along each bank's channel-facing edge in the global route, so that the
-wires come down from TopMetal1 further into the channel, or splitting these
-nets by pair so that fewer of them come down beside one bank.
+The router's leftover violations
+--------------------------------
+
+Three trials on copies of the route stage's database (``5_route.odb``),
+each a session of its own at six threads beside the ECO stage; the ten
+signal nets come from the database's own router markers (category
+``DRC``, 75 markers)::
+
+    trial                                           violations after each pass
+    m1  the 10 nets' wires removed, Metal4 blocked
+        over every SRAM for their global and
+        detailed route, 20 passes                   254 183 137 124 ... 58 56 56 44 49 44 44 44
+    m3  the 10 nets and 22 nets whose guides pass
+        within 1 um of a marker rerouted, 20 passes 313 269 266 252 245 225 204 189 (stopped)
+    m5  no wires removed: detailed_route again
+        on the routed database, 64 passes at most  1 1 1 0
+
+m1 left 44: its wires still crossed the blockage where nothing else was
+left (16 Metal4 shorts against the banks' supply pins), and its nets moved
+the crowding onto TopMetal1 (22 items between crossbar nets at x 2,215 to
+2,295 um). m5 shows that the 75 were a local minimum of the route's late
+passes, whose search windows are small: a new run starts again from the
+router's first pass, whose windows are the widest, over the places that
+hold violations, and cleared all of them in four passes (about 15 minutes
+with loading). Commit fe18331 makes the repair stage (flow/eco_fix.tcl)
+count the markers of its input's last route and run the router again when
+there are any, even with no net changed.
+
+Not tried, since m5 cleared the violations: keeping Metal4 and Metal5 off a
+strip along each bank's channel-facing edge in the global route, or
+splitting these nets by pair so that fewer of them come down beside one
+bank. Both would change the route stage, not the repair.
 
 ``bdf_top_route_21.png`` is the route stage's database (``5_route.odb``)
 drawn by flow/image.tcl: the upright wires over the banks are TopMetal1,
