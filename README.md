@@ -36,9 +36,12 @@ first route, and gives the detailed router TopMetal1 tracks at the layer's
 width plus spacing (commit be25f39). Its global-route stage ends at setup
 0.000 ns (the scan lockup latches) and hold +0.040 ns in 847 s, and its
 detailed route ends with 75 violations on eight crossbar nets against the
-banks' supply pins and 18 antenna nets (flow of commit be25f39). Its ECO,
-repair stage, final stage and sign-off had not finished when this was
-written. The top's figures
+banks' supply pins and 18 antenna nets (flow of commit be25f39). A second
+run of the router on that routed database cleared all 75 in four passes
+with no wires removed, so the repair stage now runs the router again
+wherever its input still holds router violations (commit fe18331). The
+ECO, repair stage, final stage and sign-off of this pass had not finished
+when this was written. The top's figures
 in the table below are those of its sixteenth pass (signoff-top-16,
 `runs/signoff_bdf_top_16.rst`), built on the partition's RTL of commit
 e2b072c, before the reset mend. That pass met setup and hold at every mode
@@ -97,7 +100,8 @@ shared the machine, at 11a172c from a fresh clone with an empty home
 folder in 1,268 s, at 762079e the same way in 1,186 s, at 005a7a9
 the same way in 1,043 s, and at 5c29e68, with the detailed route's
 TopMetal1 tracks, the same way in 1,476 s while the top's ECO shared the
-machine).
+machine, and at 12b0e9a, with the repair stage's second route, the same
+way in 1,234 s beside the top's ECO).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
@@ -110,8 +114,10 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   TopMetal1 tracks of 3.28 um for the detailed route): global-route stage
   setup 0.000 ns and hold +0.040 ns, and a detailed route with 75
   violations on eight crossbar nets where they come down from TopMetal1
-  beside a bank's edge, and 18 antenna nets. Its ECO, repair stage, final
-  stage and sign-off were not finished (`runs/route_bdf_top_21.rst`).
+  beside a bank's edge, and 18 antenna nets; a second run of the router
+  on a copy cleared the 75, which the repair stage now does (commit
+  fe18331). Its ECO, repair stage, final stage and sign-off were not
+  finished (`runs/route_bdf_top_21.rst`).
 - The top-level bench catches 25 of 30 of the partition's mutants, one
   short of the release bar, so `signoff run --release` on the thirteenth
   build fails on mutants alone (`runs/signoff_bdf_group_13.rst`). None of
