@@ -245,6 +245,29 @@ with loading). Commit fe18331 makes the repair stage (flow/eco_fix.tcl)
 count the markers of its input's last route and run the router again when
 there are any, even with no net changed.
 
+ECO stage
+---------
+
+The ECO stage (``make final-bdf_top``, flow of commit be25f39; its two
+passes route every wire again from the guides, 20 passes each) read::
+
+    first pass (hold alone)
+      eco: before, bdf_top.func.sdc: hold -0.100 ns (4 endpoints), setup -0.300 ns
+      eco: 536 cells added, 667 moved, 1958 nets changed
+      route: ... 63 57 57 56 53 104 65 65 57; antenna 104 nets, diodes, route again: 58; 7 antenna nets
+      eco: after, bdf_top.func.sdc: hold 0.026 ns (0 endpoints), setup -0.288 ns
+    second pass (sizing for setup, buffers beside SRAM outputs, hold)
+      eco: 544 SRAM output nets read, 9 buffers beside their pins
+      eco: after sizing, setup 0.000 ns
+      eco: 101 cells added, 165 moved, 435 nets changed
+      route: ... 259 16 12 12 45 30 30 30; antenna 48 nets, diodes, route again: 36; 1 antenna net
+      eco: after, bdf_top.func.sdc: hold 0.068 ns (0 endpoints), setup 0.000 ns
+
+Each of its routes ended, as the route stage's did, with a few tens of
+violations that its late passes no longer moved; the repair stage takes
+them on (below). The stage took about 4 hours 15 minutes, with trials
+sharing the machine for most of its first pass.
+
 Not tried, since m5 cleared the violations: keeping Metal4 and Metal5 off a
 strip along each bank's channel-facing edge in the global route, or
 splitting these nets by pair so that fewer of them come down beside one
