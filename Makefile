@@ -195,7 +195,11 @@ eco-%: route-%
 # pass, which upsized the two drivers over their limits on the sixteenth pass, fixed them but took setup from 0
 # to -0.106 ns and put another SRAM output over its capacitance limit (signoff-top-17).
 FIX_bdf_top := 1
-final_in = build/$(1)/$(if $(FIX_$(1)),5_4_fix,5_3_eco).odb
+# With MEND a level's repaired database goes through rounds in which the nets on the router's markers lose their
+# wires and are routed again (flow/route_mend.tcl): on the top's twenty-first pass one TopMetal1 short between two
+# crossbar nets outlasted the repair stage's runs of the router over the routed wires.
+MEND_bdf_top := 1
+final_in = build/$(1)/$(if $(MEND_$(1)),5_5_mend,$(if $(FIX_$(1)),5_4_fix,5_3_eco)).odb
 
 fix-%: eco-%
 	@$(STAGE) fix-$* build/$*/logs/5_4_fix.log \
@@ -207,8 +211,16 @@ fix-%: eco-%
 	    $(if $(call route_iter,$*),FLOW_DRT_END_ITER=$(call route_iter,$*)) $(OPENROAD) flow/eco_fix.tcl'
 	@grep -h "^fix:" build/$*/logs/5_4_fix.log
 
+mend-%: fix-%
+	@$(STAGE) mend-$* build/$*/logs/5_5_mend.log \
+	  -i "build/$*/5_4_fix.odb flow/route_mend.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
+	  -o build/$*/5_5_mend.odb \
+	  -- sh -c '$(call env,$*) FLOW_MEND_IN=build/$*/5_4_fix.odb FLOW_MEND_OUT=build/$*/5_5_mend.odb \
+	    $(if $(call route_iter,$*),FLOW_DRT_END_ITER=$(call route_iter,$*)) $(OPENROAD) flow/route_mend.tcl'
+	@grep -h "^mend:" build/$*/logs/5_5_mend.log
+
 # database, DEF, netlist and SPEF, a timing report at slow and at fast, the GDS and a picture
-final-bdf_top: views-bdf_group fix-bdf_top
+final-bdf_top: views-bdf_group $(if $(MEND_bdf_top),mend-bdf_top,fix-bdf_top)
 final-%: eco-%
 	@$(STAGE) final-$* build/$*/logs/6_final.log \
 	  -i "$(call final_in,$*) $(call sdc_files,$*) flow/final.tcl flow/timing_setup.tcl flow/timing_report.tcl flow/gds.py flow/image.tcl $(KIT) flow/config/$*.tcl $(views_$*) $(call gds_inputs,$*)" \
