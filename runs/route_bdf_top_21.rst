@@ -268,6 +268,31 @@ violations that its late passes no longer moved; the repair stage takes
 them on (below). The stage took about 4 hours 15 minutes, with trials
 sharing the machine for most of its first pass.
 
+Repair stage
+------------
+
+The repair stage (flow of commit fe18331) read the ECO's database as::
+
+    fix: before, functional mode: setup 0.000 ns, hold 0.068 ns (0 endpoints)
+    fix: 36 router violations in the input
+    fix: 2 pins over their slew or capacitance limit at slow: {u_bank2.u_macro/A_ADDR[6]} {u_bank2.u_macro/A_ADDR[8]}
+    fix: 2 drivers upsized     (two nand2_1 of the crossbar to nand2_2)
+    route: 25 11 10 6 6 6 6 6 6 1 ... 1 (20 passes)
+    antenna round 1: 1 net; one diode; route: 2 ... 2
+    antenna round 2: 1 net; diodes; route: 12 ... 3
+    fix: 2 diodes added, 0 nets over the antenna ratio left
+    fix: 3 router violations left
+    fix: after, functional mode: setup 0.000 ns, hold 0.068 ns (0 endpoints), 0 pins over their slew or capacitance limit
+
+The 36 violations that the ECO's route left went down to one in the
+stage's first run of the router: a TopMetal1 short between
+``u_crossbar/net30862`` and ``u_crossbar/net30861`` at (2,273.86,
+1,726.22) um, where both come down at the lower edge of pair 2's upper
+bank, and each later run of the router over the routed wires kept it (the
+3 left are three markers on that one place). Commit
+1d115cb adds a mend stage after the repair (flow/route_mend.tcl), which
+takes the wires of the nets on the markers away and routes them again.
+
 Not tried, since m5 cleared the violations: keeping Metal4 and Metal5 off a
 strip along each bank's channel-facing edge in the global route, or
 splitting these nets by pair so that fewer of them come down beside one
