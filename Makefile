@@ -196,9 +196,11 @@ eco-%: route-%
 # to -0.106 ns and put another SRAM output over its capacitance limit (signoff-top-17).
 FIX_bdf_top := 1
 # With MEND a level's repaired database goes through rounds in which the nets on the router's markers lose their
-# wires and are routed again (flow/route_mend.tcl): on the top's twenty-first pass one TopMetal1 short between two
-# crossbar nets outlasted the repair stage's runs of the router over the routed wires.
-MEND_bdf_top := 1
+# wires and are routed again (flow/route_mend.tcl). On the top's twenty-first pass, for the one TopMetal1 short
+# between two crossbar nets that the repair stage's runs of the router left (3 markers), its first round ended
+# with 12 violations, so it is off and the top's final stage takes the repair stage's database
+# (runs/route_bdf_top_21.rst).
+MEND_bdf_top :=
 final_in = build/$(1)/$(if $(MEND_$(1)),5_5_mend,$(if $(FIX_$(1)),5_4_fix,5_3_eco)).odb
 
 fix-%: eco-%

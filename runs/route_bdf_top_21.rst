@@ -293,6 +293,48 @@ bank, and each later run of the router over the routed wires kept it (the
 1d115cb adds a mend stage after the repair (flow/route_mend.tcl), which
 takes the wires of the nets on the markers away and routes them again.
 
+Mend stage
+----------
+
+The mend stage (flow/route_mend.tcl, commit 1d115cb) took the wires of the
+two nets on the markers away and routed them again::
+
+    mend: 3 router violations in the input
+    mend: round 1: 2 nets lose their wires: u_crossbar/net30862 u_crossbar/net30861
+    route: 163 212 210 196 192 187 186 183 183 165 150 104 35 35 19 19 15 14 14 ...
+    mend: round 1: 12 router violations left
+    mend: round 2: 2 nets lose their wires: u_crossbar/net30862 u_crossbar/net34524   (stopped)
+
+As in trials m1 and m3, nets routed again from a fresh global route into
+the crowded place over pair 2's upper bank disturb their neighbours more
+than the one short they leave, so the stage was stopped in its second round
+and switched off (``MEND_bdf_top`` empty); the final stage takes the repair
+stage's database, with the one short.
+
+Final stage and sign-off
+------------------------
+
+The final stage on the repair stage's database read, at slow and then at
+fast::
+
+    final: 63806 standard cells, 1142584 um2, of which 2431 hold cells, 17643 um2 (1.54%)
+    slow  clk_core setup 0.000 ns (16 lockup latches), hold +0.166; clk_dem +4.224/+1.412; hclk +0.307/+0.299
+    fast  clk_core setup 0.000 ns, hold +0.057; clk_dem +2.538/+3.465; hclk +2.317/+0.120
+
+The project's measurements on it (``make -f scripts/measure.mk
+measure-bdf_top measure-flat``, flow of commit fe18331)::
+
+    channels 19.74 to 20.16 um; partitions 40 um from the west edge
+    top registers: clk_core insertion 4.794 ns, skew 0.519 ns; hclk 4.439 / 0.090 ns
+    hold cells 2,431, 17,643 um2, 1.54% (crossing 805.6, macro pin 14.5, scan chain 2,431.3, other 14,391.8 um2)
+    flat func: setup +0.011 ns slow; hold +0.166 slow, +0.125 typical, +0.068 fast
+    flat shift: setup 0.000 ns; hold -0.253 ns slow, -0.174 typical, -0.111 fast (worst
+      u_group0/u_pingpong1/count_gray[7]_reg to u_count_sync.stage1[7]_reg, scan_clk)
+    through the hierarchy: clk_core insertion 4.794 ns, skew 0.769 ns; clk_dem 4.329 / 0.513 ns
+
+``make scan-sim`` on both final netlists: SCAN SHIFT PASS, 16 of 16 chains,
+21,786 flops.
+
 Not tried, since m5 cleared the violations: keeping Metal4 and Metal5 off a
 strip along each bank's channel-facing edge in the global route, or
 splitting these nets by pair so that fewer of them come down beside one
