@@ -26,32 +26,30 @@ it does not yet pass `signoff run --release`.
 
 The top has no signed-off database on the new partition. Its nineteenth
 and twentieth passes stopped in the global route (`runs/route_bdf_top_19.rst`,
-`runs/route_bdf_top_20.rst`): on this placement the strips beside the bank
-column were full on Metal2 and Metal4, the half cut of TopMetal1 over the
-banks had emptied that layer there, and the crossbar's nets went round the
-column (setup -7.45 ns on the first route). The twenty-first pass
-(`runs/route_bdf_top_21.rst`) routes with Metal2 at 0.4 and TopMetal1
-uncut over the column (commit 005a7a9), chosen from eight trials at the
-first route, and gives the detailed router TopMetal1 tracks at the layer's
-width plus spacing (commit be25f39). Its global-route stage ends at setup
-0.000 ns (the scan lockup latches) and hold +0.040 ns in 847 s, and its
-detailed route ends with 75 violations on eight crossbar nets against the
-banks' supply pins and 18 antenna nets (flow of commit be25f39). A second
-run of the router on that routed database cleared all 75 in four passes
-with no wires removed, so the repair stage now runs the router again
-wherever its input still holds router violations (commit fe18331). The
-ECO, repair stage, final stage and sign-off of this pass had not finished
-when this was written. The top's figures
-in the table below are those of its sixteenth pass (signoff-top-16,
+`runs/route_bdf_top_20.rst`). The twenty-first pass
+(`runs/route_bdf_top_21.rst`, flow of commit fe18331 for the stages that
+ran; the same database comes from the flow of the last commit) routes with
+Metal2 at 0.4 and TopMetal1 uncut over the bank column (commit 005a7a9)
+and TopMetal1 tracks of 3.28 um for the detailed route (commit be25f39);
+its repair stage runs the router again where its input still holds router
+violations (commit fe18331). It went through its ECO, repair and final
+stages: at the flow's timer setup 0.000 ns (the scan lockup latches) and
+hold +0.057 ns at fast, no pin over its slew or capacitance limit and no
+net over the antenna ratio, clk_core insertion 4.794 ns and skew 0.769 ns
+through the hierarchy (both met), flat functional timing met; one
+TopMetal1 short between two crossbar nets (`u_crossbar/net30862` and
+`net30861`, over pair 2's upper bank) is left, which four runs of the
+router over the routed wires and one round of rerouting both nets did not
+clear. Its whole sign-off run signoff-top-21 was still running when this
+was written; every check that had reported by then passed, including
+timing at every mode and corner, electrical and antenna (their pending
+rows are gone). Flat hold in scan shift still misses (-0.253 ns at slow).
+The top's figures in the table below are those of the twenty-first pass
+where it has them (marked signoff-top-21 or measure, twenty-first pass);
+the rest are of its sixteenth pass (signoff-top-16,
 `runs/signoff_bdf_top_16.rst`), built on the partition's RTL of commit
-e2b072c, before the reset mend. That pass met setup and hold at every mode
-and corner, was route, DRC and LVS clean and passed every functional check;
-open were one SRAM input's slew, one buffer's load, 3 antenna nets, and of
-the project's own measurements clk_core insertion, skew through the
-hierarchy and flat hold in scan shift. Its repeat with the routed repair
-stage (eighteenth pass, flow only, `runs/signoff_bdf_top_18.rst`) fixed
-both electrical misses in the flow's timer and left 1 antenna net. Every
-miss is in `signoff/pending` with its figure and cause.
+e2b072c, before the reset mend. Every miss is in `signoff/pending` with its
+figure and cause.
 
 No ECO script, patch or metal change is tied to the earlier layouts: the
 top's two ECO passes (`flow/eco.tcl`) and its repair stage
@@ -64,22 +62,22 @@ rest on placement or global-route parasitics.
 
 | Target | Required | Partition `bdf_group` | Top `bdf_top` |
 |---|---|---|---|
-| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.800 ns over all modes and corners (signoff-13) | met: 0 ns on the scan chains' lockup latches, which borrow time (signoff-top-16); -0.123 ns with the first ECO pass alone (signoff-top-16) |
-| Hold at slow, typical and fast | slack >= 0 | +0.074 ns (signoff-13) | met: +0.003 ns in scan shift at fast (`ahb_hrdata[8]`), +0.041 ns functional at fast (signoff-top-16); -0.045 ns with the first ECO pass alone (signoff-top-16) |
-| Hold-fixing cells | < 10% of std-cell area | 1.25%: 681 cells, 5,211 um2 (crossing 196 um2, macro pin 4,311, scan chain 94, other 610) (measure, thirteenth build) | 1.88%: 2,966 cells, 21,526 um2 (crossing 1,343 um2, macro pin 181, scan chain 3,404, other 16,598) (measure, sixteenth pass) |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.036 ns, clk_dem 2.042 ns (measure, thirteenth build) | clk_core 5.306 ns at the top's registers (missed), hclk 4.867 ns; clk_dem 4.727 ns through the hierarchy (measure, sixteenth pass, open) |
-| Skew within a domain | 0.6 ns | clk_core 0.197 ns, clk_dem 0.435 ns (measure, thirteenth build) | clk_core 0.576 ns, hclk 0.132 ns at the top; clk_core 0.847 ns through the hierarchy against 0.8 (measure, sixteenth pass, open) |
-| Flat timing across the hierarchy | slack >= 0 | - | func: setup +0.045 ns, hold +0.041 ns at fast (pass at every corner); shift hold -0.364 ns slow, -0.262 ns fast, on clk_dem-to-clk_core paths inside the partitions (measure-flat, sixteenth pass, open) |
+| clk_core 118 MHz, setup at slow with 5% OCV | slack >= 0 | +0.800 ns over all modes and corners (signoff-13) | met: 0 ns on the scan chains' lockup latches, which borrow time (signoff-top-21, slack check pass; flow timer 0.000 ns, twenty-first pass) |
+| Hold at slow, typical and fast | slack >= 0 | +0.074 ns (signoff-13) | met at every mode and corner (signoff-top-21, slack check pass); flow timer +0.057 ns functional at fast (twenty-first pass) |
+| Hold-fixing cells | < 10% of std-cell area | 1.25%: 681 cells, 5,211 um2 (crossing 196 um2, macro pin 4,311, scan chain 94, other 610) (measure, thirteenth build) | 1.54%: 2,431 cells, 17,643 um2 (crossing 806 um2, macro pin 15, scan chain 2,431, other 14,392) (measure, twenty-first pass) |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | clk_core 2.036 ns, clk_dem 2.042 ns (measure, thirteenth build) | clk_core 4.794 ns at the top's registers and through the hierarchy, hclk 4.439 ns, clk_dem 4.329 ns through the hierarchy (measure, twenty-first pass) |
+| Skew within a domain | 0.6 ns | clk_core 0.197 ns, clk_dem 0.435 ns (measure, thirteenth build) | clk_core 0.519 ns, hclk 0.090 ns at the top; through the hierarchy clk_core 0.769 ns against 0.8, clk_dem 0.513 ns (measure, twenty-first pass) |
+| Flat timing across the hierarchy | slack >= 0 | - | func: setup +0.011 ns, hold +0.068 ns at fast (pass at every corner); shift hold -0.253 ns slow, -0.111 ns fast, on paths inside the partitions (measure-flat, twenty-first pass, open) |
 | Partition outline | die 1,270,000 to 1,320,000 um2, 56%, 1.5:1 | 1,390.56 x 937.44 um, 1,303,567 um2, 56.25% after routing, 1.483:1 (signoff-13, measure) | - |
 | Channels between partitions | <= 25 um | - | 19.74 to 20.16 um (measure) |
-| Static IR drop | 1.5% each level | pass (signoff-13) | pass (signoff-top-16) |
-| Clock slew at typical | 150 ps | pass (signoff-13) | pass (signoff-top-16) |
-| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-13); strict antenna script not run on this build | slew on 1 SRAM input (0.610 ns against 0.595), capacitance on 1 placement buffer (331 fF against 300); 3 antenna nets (signoff-top-16, open); fifteenth pass 3 SRAM outputs over capacitance, 6 antenna nets |
-| DRC and LVS | clean | clean (signoff-13) | clean: no route violation, DRC and LVS clean (signoff-top-16) |
-| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the thirteenth build's final netlist with the top's stitched netlist of the same rebuild (16 of 16 chains, 21,786 flops); fourstate (RTL of aac2f30) | SCAN SHIFT PASS, 16 of 16 chains, 21,754 flops on the sixteenth pass's final netlist (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
+| Static IR drop | 1.5% each level | pass (signoff-13) | pass (signoff-top-21) |
+| Clock slew at typical | 150 ps | pass (signoff-13) | pass (signoff-top-21) |
+| Slew, capacitance, antenna | kit and SDC limits | pass (signoff-13); strict antenna script not run on this build | pass: no pin over its limit, no net over the antenna ratio (signoff-top-21) |
+| DRC and LVS | clean | clean (signoff-13) | one TopMetal1 short between two crossbar nets (signoff-top-21 routing check, open); DRC and LVS of this pass: see the text above; sixteenth pass clean (signoff-top-16) |
+| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the thirteenth build's final netlist with the top's stitched netlist of the same rebuild (16 of 16 chains, 21,786 flops); fourstate (RTL of aac2f30) | SCAN SHIFT PASS, 16 of 16 chains, 21,786 flops on the twenty-first pass's final netlists (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
-| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% with every bench, 83.3% (25 of 30) / 95.0% by the design's own bench, under the release bar; coverage passes (signoff-13) | pass (signoff-top-16) |
+| Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% with every bench, 83.3% (25 of 30) / 95.0% by the design's own bench, under the release bar; coverage passes (signoff-13) | pass (signoff-top-21) |
 | Cells | 16,000 partition, 15,000 top own | 18,495 (19,369 with buffers and ties) (signoff-13) | 36,138 own at PENDING_DEPTH 16 (synthesis, open) |
 | Hand-off views | read back within 0.15 ns | within 0.054 ns at every mode and corner (thirteenth build, views-readback-bdf_group) | within 0.081 ns at every mode and corner (runs/views.rst) |
 
@@ -105,19 +103,18 @@ way in 1,234 s beside the top's ECO).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-- The top is not signed off on the partition of aac2f30, so no top figure
-  in the table is of the present RTL. Its nineteenth pass stalled in the
-  global route's first clock-balance round, and its twentieth, with the
-  balance mended (commit 11a172c), read -7.45 ns on its first global route
-  because the crossbar's nets went round the bank column. The twenty-first
-  pass mends the routes (Metal2 at 0.4, TopMetal1 uncut over the column,
-  TopMetal1 tracks of 3.28 um for the detailed route): global-route stage
-  setup 0.000 ns and hold +0.040 ns, and a detailed route with 75
-  violations on eight crossbar nets where they come down from TopMetal1
-  beside a bank's edge, and 18 antenna nets; a second run of the router
-  on a copy cleared the 75, which the repair stage now does (commit
-  fe18331). Its ECO, repair stage, final stage and sign-off were not
-  finished (`runs/route_bdf_top_21.rst`).
+- The top is not signed off on the partition of aac2f30. Its
+  twenty-first pass (`runs/route_bdf_top_21.rst`) went through ECO,
+  repair and final stages and meets timing, electrical and antenna limits
+  in its whole sign-off run (signoff-top-21), but keeps one TopMetal1
+  short between `u_crossbar/net30861` and `net30862` at (2,274.7,
+  1,730.6) um, where the crossbar's select lines come down over pair 2's
+  upper bank; the repair stage's four runs of the router over the routed
+  wires and one round of rerouting both nets (the mend stage, now off)
+  left it or made it worse. Untried: keeping Metal4 and Metal5 off a strip
+  along each bank's channel-facing edge in the global route, or splitting
+  these select lines by pair, both changes to the route stage. Flat hold in
+  scan shift misses by 0.253 ns at slow on paths inside the partitions.
 - The top-level bench catches 25 of 30 of the partition's mutants, one
   short of the release bar, so `signoff run --release` on the thirteenth
   build fails on mutants alone (`runs/signoff_bdf_group_13.rst`). None of
@@ -148,20 +145,18 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   spacing were tried for the global route and not kept: the clock trees
   took longer ways round the column (the layer's 0.05 adjustment leaves one
   of two such tracks a tile).
-- The top's clk_core insertion is 5.306 ns against 5.1 at the top's
-  registers (skew 0.576 ns, met) and its skew through the hierarchy 0.847
-  ns against 0.8; the global route's balance raises every subtree to the
-  99th percentile of the sinks, so insertion falls only with a faster
-  tree. Flat hold in scan shift misses by 0.364 ns on clk_dem-to-clk_core
-  paths inside the partitions, which the partition's own shift run passes:
-  on the same clock trees of the fifteenth pass, the top's clk_dem pin of
-  `u_group0` arrives 0.17 ns before its clk_core pin, and the early derate
-  on the top's clk_dem tree, which shares no clock path with clk_core in
-  scan shift, takes about 0.28 ns more (`runs/signoff_bdf_top_15.rst`).
-  One way to close it is to give the partition's shift constraints the
-  top's arrival window at its two clock pins, so that its own hold repair
-  covers these paths; that needs the partition built and signed off again
-  and the top rebuilt on its views, and was not started.
+- Flat hold in scan shift misses by 0.253 ns at slow, 0.174 typical and
+  0.111 fast on the twenty-first pass, on paths inside the partitions
+  between clock pins that the top's tree reaches at different times (worst
+  `u_group0/u_pingpong1/count_gray[7]_reg` to its synchronizer,
+  `scan_clk`), which the partition's own shift run passes. The clk_core
+  insertion (4.794 ns against 5.1) and skew through the hierarchy (0.769
+  ns against 0.8) are met on that pass; on the sixteenth they missed (5.306
+  and 0.847 ns). One way to close the shift misses is to give the
+  partition's shift constraints the top's arrival window at its clock
+  pins, so that its own hold repair covers these paths; that needs the
+  partition built and signed off again and the top rebuilt on its views,
+  and was not started.
 - The top's own logic is 36,138 cells against the planned 15,000, at the
   smallest accepted pending-table depth. No function was cut.
 - The locked cells limits are twice the planned sizes (`signoff/pending`,
