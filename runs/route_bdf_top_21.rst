@@ -343,3 +343,7 @@ bank. Both would change the route stage, not the repair.
 ``bdf_top_route_21.png`` is the route stage's database (``5_route.odb``)
 drawn by flow/image.tcl: the upright wires over the banks are TopMetal1,
 which now crosses the banks over the middle of the column.
+
+``bdf_top_route.png`` (shown at the head of the README) is this pass's
+final database (``6_final.odb``) drawn by the final stage
+(flow/image.tcl).
