@@ -544,13 +544,23 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - route_bdf_top_20.rst
    * - top-21 (flow)
      - bdf_top
-     - twenty-first pass: Metal2 at 0.4 and TopMetal1 uncut over the bank column in the global route (005a7a9), TopMetal1 tracks at 3.28 um for the detailed route (be25f39); built from synthesis; routed, ECO, repair and sign-off not yet in this table
+     - twenty-first pass: Metal2 at 0.4 and TopMetal1 uncut over the bank column in the global route (005a7a9), TopMetal1 tracks at 3.28 um for the detailed route (be25f39); built from synthesis; routed, ECO, repair (router run again on its input's violations, fe18331) and final stages
      - -2.60 on the first global route; 0.000 after the global-route stage (lockup latches)
      - -105.68 on the first global route; 0 after the stage
      - +0.040 after the global-route stage (flow)
      - 0
-     - 75 router violations after the route stage; 18 antenna nets
+     - 75 router violations after the route stage, 36 after the ECO, 1 short (3 markers) after the repair stage; 0 antenna nets
      - -
+     - route_bdf_top_21.rst
+   * - signoff-top-21
+     - bdf_top
+     - whole sign-off run on the twenty-first pass's final database (flow of fe18331)
+     - 0 (slack and corners pass)
+     - 0
+     - +0.068 (slack and corners pass)
+     - 0
+     - routing and LVS fail on one TopMetal1 short (u_crossbar/net30861 to net30862); DRC, electrical and antenna pass; levels fails on the partition's last release run (mutants); SIGNOFF FAIL
+     - 1,142,584 (final stage)
      - route_bdf_top_21.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was

@@ -16,16 +16,16 @@ bdf_group,timed_endpoints,16954
 bdf_group,wire_length_um,965330
 bdf_top,bench_dec_stream_pct,100
 bdf_top,bench_sym_kept_pct,100
-bdf_top,cell_area_um2,1.12061e+06
-bdf_top,core_area_um2,1.07512e+07
-bdf_top,die_area_um2,1.08274e+07
-bdf_top,excepted_endpoints,40
+bdf_top,cell_area_um2,1.1426e+06
+bdf_top,core_area_um2,1.0751e+07
+bdf_top,die_area_um2,1.0827e+07
+bdf_top,excepted_endpoints,44
 bdf_top,exceptions,5
-bdf_top,hold_slack_ns,-0.518197
+bdf_top,hold_slack_ns,0.067873
 bdf_top,max_delays_ns,8
 bdf_top,period_ns,8.474
-bdf_top,power_mw,113.044
-bdf_top,setup_slack_ns,-1.7363
+bdf_top,power_mw,115.71
+bdf_top,setup_slack_ns,0
 bdf_top,synth_cells,39601
-bdf_top,timed_endpoints,37868
-bdf_top,wire_length_um,6.26004e+06
+bdf_top,timed_endpoints,37888
+bdf_top,wire_length_um,5.8191e+06

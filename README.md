@@ -40,10 +40,13 @@ through the hierarchy (both met), flat functional timing met; one
 TopMetal1 short between two crossbar nets (`u_crossbar/net30862` and
 `net30861`, over pair 2's upper bank) is left, which four runs of the
 router over the routed wires and one round of rerouting both nets did not
-clear. Its whole sign-off run signoff-top-21 was still running when this
-was written; every check that had reported by then passed, including
-timing at every mode and corner, electrical and antenna (their pending
-rows are gone). Flat hold in scan shift still misses (-0.253 ns at slow).
+clear. Its whole sign-off run signoff-top-21 ended SIGNOFF FAIL: routing
+and LVS fail on that one short, and the levels check on the partition's
+last release run (mutants); timing at every mode and corner, DRC,
+electrical, antenna, IR drop, power, equivalence, bench, mutants and
+coverage pass (the electrical and antenna pending rows are gone, and
+routing and LVS rows are in). Flat hold in scan shift still misses
+(-0.253 ns at slow).
 The top's figures in the table below are those of the twenty-first pass
 where it has them (marked signoff-top-21 or measure, twenty-first pass);
 the rest are of its sixteenth pass (signoff-top-16,
@@ -73,7 +76,7 @@ rest on placement or global-route parasitics.
 | Static IR drop | 1.5% each level | pass (signoff-13) | pass (signoff-top-21) |
 | Clock slew at typical | 150 ps | pass (signoff-13) | pass (signoff-top-21) |
 | Slew, capacitance, antenna | kit and SDC limits | pass (signoff-13); strict antenna script not run on this build | pass: no pin over its limit, no net over the antenna ratio (signoff-top-21) |
-| DRC and LVS | clean | clean (signoff-13) | one TopMetal1 short between two crossbar nets (signoff-top-21 routing check, open); DRC and LVS of this pass: see the text above; sixteenth pass clean (signoff-top-16) |
+| DRC and LVS | clean | clean (signoff-13) | DRC clean; one TopMetal1 short between two crossbar nets fails the routing check and LVS (signoff-top-21, open); sixteenth pass clean (signoff-top-16) |
 | Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the thirteenth build's final netlist with the top's stitched netlist of the same rebuild (16 of 16 chains, 21,786 flops); fourstate (RTL of aac2f30) | SCAN SHIFT PASS, 16 of 16 chains, 21,786 flops on the twenty-first pass's final netlists (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
