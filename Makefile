@@ -195,12 +195,25 @@ eco-%: route-%
 # pass, which upsized the two drivers over their limits on the sixteenth pass, fixed them but took setup from 0
 # to -0.106 ns and put another SRAM output over its capacitance limit (signoff-top-17).
 FIX_bdf_top := 1
-# With MEND a level's repaired database goes through rounds in which the nets on the router's markers lose their
-# wires and are routed again (flow/route_mend.tcl). On the top's twenty-first pass, for the one TopMetal1 short
-# between two crossbar nets that the repair stage's runs of the router left (3 markers), its first round ended
-# with 12 violations, so it is off and the top's final stage takes the repair stage's database
+# With MEND a level's repaired database goes through flow/route_mend.tcl: the nets of MEND_NETS lose their wires,
+# the guide edits of MEND_GUIDES move their global route where it led into a place with no track, the detailed
+# router routes them again among the other wires, and check_drc reads the region MEND_CHECK.
+# On the top's twenty-first pass one TopMetal1 short between two crossbar select lines outlasted the repair
+# stage's runs of the router. Its global route took u_crossbar/net30861 across pair 2's upper bank, where the
+# bank takes Metal1 to Metal4, in a TopMetal1 guide one GCell wide (x 2,282.4 to 2,289.6 um) whose only tracks
+# are taken by a VSS strap and its spacing; over that bank every usable TopMetal1 track from x 2,262 to 2,335 um
+# carries a net across the Metal5 straps at y 1,727.6 to 1,733.6 um, so the net borrowed a neighbour's track. Its
+# crossing moves to the GCell column at x 2,102.4 to 2,109.6 um, whose track at 2,104.12 um is free from y 1,660
+# to 2,095 um, with a Metal5 guide along the channel under the bank back to the old column
 # (runs/route_bdf_top_21.rst).
-MEND_bdf_top :=
+MEND_bdf_top := 1
+MEND_NETS_bdf_top := u_crossbar/net30861
+MEND_GUIDES_bdf_top := {u_crossbar/net30861 - TopMetal1 TopMetal1 2282.4 1670.4 2289.6 2088.0} \
+  {u_crossbar/net30861 + TopMetal1 TopMetal1 2102.4 1670.4 2109.6 2088.0} \
+  {u_crossbar/net30861 + Metal5 Metal5 2102.4 1670.4 2289.6 1677.6} \
+  {u_crossbar/net30861 + Metal5 TopMetal1 2102.4 1670.4 2109.6 1677.6} \
+  {u_crossbar/net30861 + Metal5 TopMetal1 2102.4 2080.8 2109.6 2088.0}
+MEND_CHECK_bdf_top := 1600 1560 2560 2830
 final_in = build/$(1)/$(if $(MEND_$(1)),5_5_mend,$(if $(FIX_$(1)),5_4_fix,5_3_eco)).odb
 
 fix-%: eco-%
@@ -218,6 +231,7 @@ mend-%: fix-%
 	  -i "build/$*/5_4_fix.odb flow/route_mend.tcl $(KIT) flow/config/$*.tcl $(views_$*)" \
 	  -o build/$*/5_5_mend.odb \
 	  -- sh -c '$(call env,$*) FLOW_MEND_IN=build/$*/5_4_fix.odb FLOW_MEND_OUT=build/$*/5_5_mend.odb \
+	    FLOW_MEND_NETS="$(MEND_NETS_$*)" FLOW_MEND_GUIDES="$(MEND_GUIDES_$*)" FLOW_MEND_CHECK="$(MEND_CHECK_$*)" \
 	    $(if $(call route_iter,$*),FLOW_DRT_END_ITER=$(call route_iter,$*)) $(OPENROAD) flow/route_mend.tcl'
 	@grep -h "^mend:" build/$*/logs/5_5_mend.log
 

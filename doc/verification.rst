@@ -205,6 +205,9 @@ the top's bench in the draw over all modules, because none of them changes
 what the top's ports show. Mutant 1 changes no output at all, and the
 sign-off's proof found it equivalent in the partition's third whole run.
 
-Mutants 7 and 17 would be caught if the interface fixed link data at zero
-between words and defined how soon a released buffer may take the next
-burst. Neither is defined, so both stay listed here.
+Mutant 7 would be caught by the partition bench, which sees ``bst_data``,
+if the interface fixed link data at zero between words; the top's bench
+never sees ``bst_data``, since the top's link receivers take it inside
+``bdf_top``. Mutant 17 would be caught if the interface defined how soon a
+released buffer may take the next burst. Neither is defined, so both stay
+listed here.

@@ -1,51 +1,84 @@
-# Router violations left on a repaired database: the nets on the router's markers lose their wires and are
-# routed again, from a fresh global route of those nets among the others, a round at a time until none is left
-# or the rounds run out. Every other wire stays. On the twenty-first top pass one TopMetal1 short between two
-# crossbar nets outlasted three further runs of the router over the routed wires (runs/route_bdf_top_21.rst).
+# Router violations left on a repaired database: named nets lose their wires, their global-route guides are
+# edited where the guides themselves lead into a place with no track, and the detailed router routes them again
+# among the others. Every other wire stays, and so does every cell.
+# The global router's incremental mode cannot serve here: on a database read from disk it holds no usage, and it
+# reroutes no net whose wire alone was removed ("rerouting 0 nets"), so the router took the old guides again.
+# The router's own count of violations missed a short that check_drc finds (an off-grid TopMetal1 jog on a
+# GCell edge, in a trial on the twenty-first top pass), so the result is judged by check_drc over the region
+# given, and the stage fails on any marker there.
 #   FLOW_MEND_IN       routed database
 #   FLOW_MEND_OUT      mended database
-#   FLOW_MEND_ROUNDS   rounds at most (default 3)
+#   FLOW_MEND_NETS     nets that lose their wires
+#   FLOW_MEND_GUIDES   guide edits, each "NET -|+ LAYER VIA_LAYER x1 y1 x2 y2" in um: - removes the guide of NET on
+#                      LAYER with that box, + adds one (VIA_LAYER as the global router writes it: the same layer
+#                      for a wire, the layer above for a via)
+#   FLOW_MEND_CHECK    the region "x1 y1 x2 y2" in um that check_drc reads after the route
 source flow/load.tcl
 read_db $::env(FLOW_MEND_IN)
 source flow/setup.tcl
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-proc router_markers {block} {
-  set category [$block findMarkerCategory DRC]
-  return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+proc router_markers {block category} {
+  set markers [$block findMarkerCategory $category]
+  return [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 }
-# the signal nets named by the markers, read from the category's JSON, since the marker's own list of sources is
-# not reachable from Tcl
-proc marker_nets {block path} {
-  [$block findMarkerCategory DRC] writeJSON $path
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set nets {}
-  foreach {-> name} [regexp -all -inline {"type": "net",\s*"name": "([^"]+)"} $text] {
-    set name [string map {\\/ /} $name]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "mend: marker names net $name, which is not in the database"
-    }
-    if {[lsearch {SIGNAL CLOCK} [$net getSigType]] >= 0} {
-      dict set nets $name $net
-    }
+proc to_dbu {values} {
+  return [lmap value $values { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]
+}
+
+puts "mend: [router_markers $block DRC] router violations in the input"
+set nets {}
+foreach name $::env(FLOW_MEND_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "mend: net $name is not in the database"
   }
-  return $nets
+  if {[$net getSigType] ne "SIGNAL"} {
+    error "mend: net $name is not a signal net"
+  }
+  dict set nets $name $net
+}
+if {![dict size $nets]} {
+  error "mend: FLOW_MEND_NETS names no net"
 }
 
-set violations [router_markers $block]
-puts "mend: $violations router violations in the input"
-if {!$violations} {
-  file copy -force $::env(FLOW_MEND_IN) $::env(FLOW_MEND_OUT)
-  puts "mend: nothing to mend"
-  exit
+foreach edit [expr {[info exists ::env(FLOW_MEND_GUIDES)] ? $::env(FLOW_MEND_GUIDES) : {}}] {
+  if {[llength $edit] != 8} {
+    error "mend: guide edit '$edit' is not NET -|+ LAYER VIA_LAYER x1 y1 x2 y2"
+  }
+  lassign $edit name sign layer_name via_name x1 y1 x2 y2
+  if {![dict exists $nets $name]} {
+    error "mend: guide edit for $name, which is not in FLOW_MEND_NETS"
+  }
+  set net [dict get $nets $name]
+  set layer [$tech findLayer $layer_name]
+  set via_layer [$tech findLayer $via_name]
+  if {$layer eq "NULL" || $via_layer eq "NULL"} {
+    error "mend: guide edit '$edit' names an unknown layer"
+  }
+  lassign [to_dbu [list $x1 $y1 $x2 $y2]] bx1 by1 bx2 by2
+  if {$sign eq "-"} {
+    set found 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$guide getLayer] eq $layer && [$box xMin] == $bx1 && [$box yMin] == $by1 && [$box xMax] == $bx2 &&
+          [$box yMax] == $by2} {
+        odb::dbGuide_destroy $guide
+        incr found
+      }
+    }
+    if {$found != 1} {
+      error "mend: guide edit '$edit' matches $found guides, not one"
+    }
+  } elseif {$sign eq "+"} {
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $bx1 $by1 $bx2 $by2] 0
+  } else {
+    error "mend: guide edit '$edit' is neither - nor +"
+  }
+  puts "mend: guide $sign $layer_name ($x1, $y1) to ($x2, $y2) um for $name"
 }
 
-foreach {layer adjustment} $grt_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : $routing_layers}]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set drt_options {}
@@ -53,34 +86,26 @@ if {[info exists ::env(FLOW_DRT_END_ITER)] && $::env(FLOW_DRT_END_ITER) ne ""} {
   lappend drt_options -droute_end_iter $::env(FLOW_DRT_END_ITER)
 }
 
-set rounds [expr {[info exists ::env(FLOW_MEND_ROUNDS)] ? $::env(FLOW_MEND_ROUNDS) : 3}]
-for {set round 1} {$round <= $rounds && $violations} {incr round} {
-  set nets [marker_nets $block $out/reports/mend_markers_$round.json]
-  if {![dict size $nets]} {
-    puts "mend: round $round: the markers name no signal net"
-    break
+puts "mend: [dict size $nets] nets lose their wires: [dict keys $nets]"
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  dict for {name net} $nets {
-    if {[$net getSigType] eq "CLOCK"} {
-      error "mend: clock net $name is on a marker"
-    }
-  }
-  puts "mend: round $round: [dict size $nets] nets lose their wires: [dict keys $nets]"
-  remove_fillers
-  global_route -start_incremental
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $out/reports/mend_drt_violations_$round.rpt -verbose 1 {*}$drt_options
-  set violations [router_markers $block]
-  puts "mend: round $round: $violations router violations left"
 }
+detailed_route -output_drc $out/reports/mend_drt_violations.rpt -verbose 1 {*}$drt_options
+set violations [router_markers $block DRC]
+puts "mend: $violations router violations left by the router's own count"
+
+set check [expr {[info exists ::env(FLOW_MEND_CHECK)] ? $::env(FLOW_MEND_CHECK) : {}}]
+if {[llength $check] != 4} {
+  error "mend: FLOW_MEND_CHECK is not a region x1 y1 x2 y2"
+}
+drt::check_drc -box [to_dbu $check] -output_file $out/reports/mend_check_drc.rpt -marker_name mend_check
+set checked [router_markers $block mend_check]
+puts "mend: check_drc over ([join $check {, }]) um: $checked violations"
 set antennas [check_antennas -report_file $out/reports/mend_antenna.rpt]
-puts "mend: $violations router violations left, $antennas nets over the antenna ratio"
+puts "mend: $violations router violations, $checked by check_drc, $antennas nets over the antenna ratio"
 write_db $::env(FLOW_MEND_OUT)
+if {$violations || $checked} {
+  error "mend: violations left; the database is written for a look"
+}
