@@ -562,6 +562,36 @@ hold_cells.rst, which ``make hold-report-release`` copies from the build.
      - routing and LVS fail on one TopMetal1 short (u_crossbar/net30861 to net30862); DRC, electrical and antenna pass; levels fails on the partition's last release run (mutants); SIGNOFF FAIL
      - 1,142,584 (final stage)
      - route_bdf_top_21.rst
+   * - signoff-14
+     - bdf_group
+     - second whole run on the thirteenth build (commit 1f67d5f), before the top's; SIGNOFF PASS
+     - +0.800 (slow)
+     - 0
+     - +0.074 ns fast
+     - 0
+     - 0 (drc 0)
+     - 415,677
+     - signoff_bdf_group_13.rst
+   * - top-21 mend (flow)
+     - bdf_top
+     - the twenty-first pass's repair database through the mend stage (90004e2): u_crossbar/net30861's TopMetal1 guide moved across pair 2's upper bank to a free track, the net routed again
+     - 0.000 (lockup latches, flow)
+     - 0
+     - +0.057 ns func fast (flow)
+     - 0
+     - 3 router markers to 0; check_drc 0 over the region read
+     - 1,142,584 (final stage)
+     - route_bdf_top_21.rst
+   * - signoff-top-22
+     - bdf_top
+     - whole sign-off run on the mend stage's final database (commit 90004e2), after signoff-14
+     - 0 (slack and corners pass)
+     - 0
+     - +0.068 (slack and corners pass)
+     - 0
+     - routing, DRC and LVS clean; levels pass; SIGNOFF PASS
+     - 1,142,584 (final stage)
+     - route_bdf_top_21.rst
 
 Synthesis sizes are in synthesis.rst. Runs 1 to 5 were made on RTL that was
 still changing; run 5 is on the RTL of commit 4e194db with the regrant case

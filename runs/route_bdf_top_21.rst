@@ -296,8 +296,8 @@ takes the wires of the nets on the markers away and routes them again.
 Mend stage
 ----------
 
-The mend stage (flow/route_mend.tcl, commit 1d115cb) took the wires of the
-two nets on the markers away and routed them again::
+The mend stage's first version (flow/route_mend.tcl, commit 1d115cb) took
+the wires of the two nets on the markers away and routed them again::
 
     mend: 3 router violations in the input
     mend: round 1: 2 nets lose their wires: u_crossbar/net30862 u_crossbar/net30861
@@ -305,24 +305,89 @@ two nets on the markers away and routed them again::
     mend: round 1: 12 router violations left
     mend: round 2: 2 nets lose their wires: u_crossbar/net30862 u_crossbar/net34524   (stopped)
 
-As in trials m1 and m3, nets routed again from a fresh global route into
-the crowded place over pair 2's upper bank disturb their neighbours more
-than the one short they leave, so the stage was stopped in its second round
-and switched off (``MEND_bdf_top`` empty); the final stage takes the repair
-stage's database, with the one short.
+It was stopped in its second round and switched off. Its incremental
+global route changed nothing: on a database read from disk the global
+router holds no usage, and it reroutes no net whose wire alone was removed
+(a test of that step on the repair database read ``rerouting 0 nets`` and a
+demand of 0 on every layer), so both nets went back along their old guides.
+
+The cause is in those guides. The global route took
+``u_crossbar/net30861`` down across pair 2's upper bank, where the bank
+takes Metal1 to Metal4, in one TopMetal1 guide one GCell wide: x 2,282.4 to
+2,289.6 um, from y 1,670.4 to 2,088.0 um. Its two tracks (2,284.52 and
+2,287.80 um) lie under and beside the VSS strap at 2,283.22 to 2,285.42 um,
+1.64 um wide wires needing 1.64 um from it, so the guide holds no usable
+track. Over that bank, in the band where the Metal5 straps lie at 1,727.6
+to 1,733.6 um, every usable TopMetal1 track from x 2,262 to 2,335 um
+carries one net across (16 tracks, 17 nets with this one), and the router
+put the net on the track of ``u_crossbar/net30862`` at 2,274.68 um. A count
+of free TopMetal1 tracks across the whole bank on the repair database
+found the nearest wholly free one at x 2,104.12 um (free from y 1,660 to
+2,095 um), and others from x 1,723 to 2,104 um and at 2,455 um.
+
+A trial that left the guides alone and gave the global route no TopMetal1
+capacity over x 2,140 to 2,460 um ran the router 53 passes (3 to 0 by its
+own count), but check_drc over the place found a TopMetal1 short between
+``net30861`` and ``u_crossbar/net39048`` at x 2,290.26 to 2,290.42 um, y
+1,726.22 to 1,735.00 um: the net had taken an off-grid jog at x 2,289.6 um,
+a GCell edge, beside ``net39048``'s wire at 2,291.08 um. The router's own
+count is therefore not taken as the judge.
+
+Commit 90004e2 makes the stage edit guides: the nets of ``MEND_NETS`` lose
+their wires, ``MEND_GUIDES`` removes the crossing guide and adds one in the
+GCell column at x 2,102.4 to 2,109.6 um with Metal5 guides at its ends and
+along the channel under the bank back to the old column, the detailed
+router routes the net again among the other wires, and check_drc reads the
+region ``MEND_CHECK`` (x 1,600 to 2,560 um, y 1,560 to 2,830 um), failing on
+any marker. ``make mend-bdf_top`` on the repair stage's database, in 8
+minutes::
+
+    mend: 3 router violations in the input
+    mend: guide - TopMetal1 (2282.4, 1670.4) to (2289.6, 2088.0) um for u_crossbar/net30861
+    mend: guide + TopMetal1 (2102.4, 1670.4) to (2109.6, 2088.0) um for u_crossbar/net30861
+    mend: guide + Metal5 (2102.4, 1670.4) to (2289.6, 1677.6) um for u_crossbar/net30861
+    mend: guide + Metal5 (2102.4, 1670.4) to (2109.6, 1677.6) um for u_crossbar/net30861
+    mend: guide + Metal5 (2102.4, 2080.8) to (2109.6, 2088.0) um for u_crossbar/net30861
+    mend: 1 nets lose their wires: u_crossbar/net30861
+    route: 14 6 8 0
+    mend: 0 router violations left by the router's own count
+    mend: check_drc over (1600, 1560, 2560, 2830) um: 0 violations
+    mend: 0 router violations, 0 by check_drc, 0 nets over the antenna ratio
+
+The net now crosses the bank on TopMetal1 at x 2,104.12 um from y 1,674.54
+to 2,084.46 um; its other branches are routed as before.
 
 Final stage and sign-off
 ------------------------
 
 The final stage on the repair stage's database read, at slow and then at
-fast::
+fast, and on the mend stage's database (commit 90004e2) read the same to
+the last digit::
 
     final: 63806 standard cells, 1142584 um2, of which 2431 hold cells, 17643 um2 (1.54%)
     slow  clk_core setup 0.000 ns (16 lockup latches), hold +0.166; clk_dem +4.224/+1.412; hclk +0.307/+0.299
     fast  clk_core setup 0.000 ns, hold +0.057; clk_dem +2.538/+3.465; hclk +2.317/+0.120
 
-The project's measurements on it (``make -f scripts/measure.mk
-measure-bdf_top measure-flat``, flow of commit fe18331)::
+The whole sign-off run signoff-top-21 on the repair stage's database ended
+SIGNOFF FAIL: routing and LVS on the TopMetal1 short, and levels on the
+partition's release run (mutants). signoff-top-22 on the mend stage's
+final database (``signoff run signoff/bdf_top.toml -j 8 --out
+build/signoff/bdf_top_22``, commit 90004e2, 47 minutes, after the
+partition's whole run signoff-14 and with the routing and LVS pending rows
+taken out)::
+
+    PASS  routing      6 of 6 items passed, 1280 s
+    PASS  lvs          12 of 12 items passed, 2279 s
+    PASS  drc          3 of 3 items passed, 2832 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... wire_length_um=5.8188e+06 power_mw=115.71 period_ns=8.474 setup_slack_ns=0
+      hold_slack_ns=0.067869 timed_endpoints=37888 exceptions=5 excepted_endpoints=44
+    SIGNOFF PASS bdf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's measurements on the mend stage's final database (``make -f
+scripts/measure.mk measure-bdf_top measure-flat``, commit 90004e2) gave
+the figures of the repair stage's::
 
     channels 19.74 to 20.16 um; partitions 40 um from the west edge
     top registers: clk_core insertion 4.794 ns, skew 0.519 ns; hclk 4.439 / 0.090 ns
@@ -335,15 +400,29 @@ measure-bdf_top measure-flat``, flow of commit fe18331)::
 ``make scan-sim`` on both final netlists: SCAN SHIFT PASS, 16 of 16 chains,
 21,786 flops.
 
-Not tried, since m5 cleared the violations: keeping Metal4 and Metal5 off a
-strip along each bank's channel-facing edge in the global route, or
-splitting these nets by pair so that fewer of them come down beside one
-bank. Both would change the route stage, not the repair.
+The flat shift hold misses by direction, from a session of
+scripts/measure_flat.tcl's set-up that sorts the hold paths under 0.6 ns
+by the functional clock of their registers (the partition's registers of
+clk_dem and clk_core from its own functional constraints)::
+
+    slow  g:clk_dem  -> g:clk_core    347 paths, worst -0.253 ns
+          g:clk_core -> g:clk_dem     912 paths, worst +0.112 ns (u_group2/core_answer_reg to u_core_alive_sync)
+    fast  g:clk_dem  -> g:clk_core    367 paths, worst -0.111 ns
+          g:clk_core -> g:clk_dem    1072 paths, worst +0.005 ns (u_group2/u_registers/transfer[258]_reg)
+
+Both directions are tight, so no delay on the top's clk_dem branches
+against its clk_core branches can mend the misses without making the
+other direction fail: in scan shift the two trees, each 4.3 to 4.8 ns
+long, share no clock path (scan_clk enters on three ports), and the
+derates take their full toll on both. The misses need hold margin on the
+partition's crossings for the top's arrival window at its clock pins, a
+change to the partition that has to be built and signed off again, with
+the top rebuilt on its views; not started.
 
 ``bdf_top_route_21.png`` is the route stage's database (``5_route.odb``)
 drawn by flow/image.tcl: the upright wires over the banks are TopMetal1,
 which now crosses the banks over the middle of the column.
 
-``bdf_top_route.png`` (shown at the head of the README) is this pass's
-final database (``6_final.odb``) drawn by the final stage
+``bdf_top_route.png`` (shown at the head of the README) is the mend
+stage's final database (``6_final.odb``) drawn by the final stage
 (flow/image.tcl).

@@ -21,11 +21,11 @@ bdf_top,core_area_um2,1.0751e+07
 bdf_top,die_area_um2,1.0827e+07
 bdf_top,excepted_endpoints,44
 bdf_top,exceptions,5
-bdf_top,hold_slack_ns,0.067873
+bdf_top,hold_slack_ns,0.067869
 bdf_top,max_delays_ns,8
 bdf_top,period_ns,8.474
 bdf_top,power_mw,115.71
 bdf_top,setup_slack_ns,0
 bdf_top,synth_cells,39601
 bdf_top,timed_endpoints,37888
-bdf_top,wire_length_um,5.8191e+06
+bdf_top,wire_length_um,5.8188e+06

@@ -139,3 +139,18 @@ changed to remove a mutant, so the release bar stays unmet on this RTL.
 
 The drc check of signoff-13 took 3,796 s while the top's global route
 shared the machine.
+
+A second whole run on the same build, signoff-14 (``signoff run
+signoff/bdf_group.toml -j 6 --out build/signoff/bdf_group``, commit
+1f67d5f, the partition's RTL, bench, constraints and databases unchanged),
+was made before the top's sign-off so that the top's levels check, which
+read the release run above, reads the partition's whole run::
+
+    PASS  mutants      2 of 2 items passed, 1168 s
+    PASS  drc          3 of 3 items passed, 2939 s
+    SIGNOFF PASS bdf_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are those of signoff-13 (setup +0.800 ns, hold +0.074 ns,
+mutants 26 of 30 with every bench and 25 of 30 by the design's own bench).
+The release run's failure on mutants above stands: a release of the
+partition still needs 26 of 30 by the top's bench alone.
