@@ -70,12 +70,12 @@ metal change is tied to an earlier layout.
 | Clock slew at typical | 150 ps | pass (signoff-13) | pass (signoff-top-22) |
 | Slew, capacitance, antenna | kit and SDC limits | pass (signoff-13); strict antenna script not run on this build | pass: no pin over its limit, no net over the antenna ratio (signoff-top-22) |
 | DRC and LVS | clean | clean (signoff-13, signoff-14) | clean: routing, DRC and LVS pass (signoff-top-22) |
-| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the thirteenth build's final netlist with the top's stitched netlist of the same rebuild (16 of 16 chains, 21,786 flops); fourstate (RTL of aac2f30) | SCAN SHIFT PASS, 16 of 16 chains, 21,786 flops on the signed-off final netlists of both levels (scan-sim); FOURSTATE PASS (RTL of e2b072c, signoff-top-6 record) |
+| Scan shift, four-state | every chain; no unknown control output | pass: scan-sim on the thirteenth build's final netlist with the top's stitched netlist of the same rebuild (16 of 16 chains, 21,786 flops); fourstate (RTL of aac2f30) | SCAN SHIFT PASS, 16 of 16 chains, 21,786 flops on the signed-off final netlists of both levels (scan-sim); FOURSTATE PASS (make fourstate at commit 931605d, on the top's RTL of e2b072c with the partition's of aac2f30: 587 cycles with dec_valid, 1,373 with bst_valid, 36 AHB reads) |
 | Symbols kept, decoder streaming | 100%, 100% | bench workload 100%, 100% | bench workload 100%, 100% |
 | Grant to first word | <= 7 clk_core cycles | - | assertion holds in all 12 runs (bench, commit e2b072c) |
 | Mutants, coverage | 85% / 70%; 90% lines and branches | 86.7% / 95.0% with every bench, 83.3% (25 of 30) / 95.0% by the design's own bench, under the release bar; coverage passes (signoff-13, signoff-14) | pass (signoff-top-22) |
 | Cells | 16,000 partition, 15,000 top own | 18,495 (19,369 with buffers and ties) (signoff-13) | 36,138 own at PENDING_DEPTH 16 (synthesis, open) |
-| Hand-off views | read back within 0.15 ns | within 0.054 ns at every mode and corner (thirteenth build, views-readback-bdf_group) | within 0.081 ns at every mode and corner (runs/views.rst) |
+| Hand-off views | read back within 0.15 ns | within 0.054 ns at every mode and corner (thirteenth build, views-readback-bdf_group) | within 0.115 ns at every mode and corner (make views on the signed-off database, runs/views.rst) |
 
 ## What is closed and what is open
 
@@ -96,8 +96,9 @@ folder in 1,268 s, at 762079e the same way in 1,186 s, at 005a7a9
 the same way in 1,043 s, and at 5c29e68, with the detailed route's
 TopMetal1 tracks, the same way in 1,476 s while the top's ECO shared the
 machine, and at 12b0e9a, with the repair stage's second route, the same
-way in 1,234 s beside the top's ECO, and at 1f67d5f the same way in
-1,192 s of steps).
+way in 1,234 s beside the top's ECO, at 1f67d5f the same way in 1,192 s
+of steps, and at 931605d, the signed-off state, the same way in 1,185 s of
+steps).
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
