@@ -357,6 +357,21 @@ minutes::
 The net now crosses the bank on TopMetal1 at x 2,104.12 um from y 1,674.54
 to 2,084.46 um; its other branches are routed as before.
 
+The stage's check was seen to fail on a bad input: run on the trial's
+database above, which holds the short between ``net30861`` and
+``net39048``, with ``MEND_NETS`` naming only ``net9391`` (two cells at x
+2,742 to 2,760 um, y 854 um, far from it) and the same region, it ended::
+
+    mend: 0 router violations in the input
+    mend: 1 nets lose their wires: net9391
+    mend: 1 router violations left by the router's own count
+    mend: check_drc over (1600, 1560, 2560, 2830) um: 1 violations
+    Error: route_mend.tcl, 111 mend: violations left; the database is written for a look
+
+with the short at (2,290.26, 1,726.22) to (2,291.90, 1,735.00) um on
+TopMetal1 in its report. Here the router's own count found it too, once
+its first pass went over the place again.
+
 Final stage and sign-off
 ------------------------
 
