@@ -425,7 +425,8 @@ clk_dem and clk_core from its own functional constraints)::
     fast  g:clk_dem  -> g:clk_core    367 paths, worst -0.111 ns
           g:clk_core -> g:clk_dem    1072 paths, worst +0.005 ns (u_group2/u_registers/transfer[258]_reg)
 
-Both directions are tight, so no delay on the top's clk_dem branches
+The failing endpoints number 167 at slow and 164 at fast, all of the
+first kind. Both directions are tight, so no delay on the top's clk_dem branches
 against its clk_core branches can mend the misses without making the
 other direction fail: in scan shift the two trees, each 4.3 to 4.8 ns
 long, share no clock path (scan_clk enters on three ports), and the

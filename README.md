@@ -103,8 +103,9 @@ steps).
 Open (each is listed in `signoff/pending` with its figure and cause):
 
 - Flat hold in scan shift misses by 0.253 ns at slow, 0.174 typical and
-  0.111 fast on the signed-off databases, on paths inside the partitions
-  from `clk_dem` to `clk_core` registers (worst
+  0.111 fast on the signed-off databases, at 167 endpoints at slow (164
+  at fast), all on paths inside the partitions from `clk_dem` to
+  `clk_core` registers (worst
   `u_group0/u_pingpong1/count_gray[7]_reg` to its synchronizer,
   `scan_clk`), which the partition's own shift run passes (+0.296 ns). The
   other direction, `clk_core` to `clk_dem` registers, holds by only +0.112
