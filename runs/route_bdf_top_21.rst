@@ -426,14 +426,40 @@ clk_dem and clk_core from its own functional constraints)::
           g:clk_core -> g:clk_dem    1072 paths, worst +0.005 ns (u_group2/u_registers/transfer[258]_reg)
 
 The failing endpoints number 167 at slow and 164 at fast, all of the
-first kind. Both directions are tight, so no delay on the top's clk_dem branches
-against its clk_core branches can mend the misses without making the
-other direction fail: in scan shift the two trees, each 4.3 to 4.8 ns
-long, share no clock path (scan_clk enters on three ports), and the
-derates take their full toll on both. The misses need hold margin on the
-partition's crossings for the top's arrival window at its clock pins, a
-change to the partition that has to be built and signed off again, with
-the top rebuilt on its views; not started.
+first kind and all in ``u_group0`` and ``u_group1``. Sorted again by
+partition (hold paths under 1.0 ns; worst slack in ns)::
+
+                 clk_dem -> clk_core     clk_core -> clk_dem
+                 slow      fast          slow      fast
+    u_group0     -0.253    -0.111        +0.479    +0.126
+    u_group1     -0.174    -0.080        +0.395    +0.094
+    u_group2     +0.140    +0.019        +0.112    +0.005
+    u_group3     +0.126    +0.021        +0.138    +0.007
+
+The flat session's register arrivals at slow (scripts/measure_arrivals.tcl,
+without derates) show why: ``clk_dem`` reaches the registers of all four
+partitions alike (3.82 to 4.33 ns), while ``clk_core`` reaches those of
+``u_group0`` and ``u_group1`` at 4.38 to 4.59 ns and those of ``u_group2``
+and ``u_group3`` at 4.03 to 4.27 ns. The top's tree reaches the first two
+partitions' ``clk_core`` pins about 0.3 ns later. In scan shift the two
+trees, each 4.3 to 4.8 ns long, share no clock path (scan_clk enters on
+three ports), and the derates take their full toll on both, so even
+``u_group2`` and ``u_group3`` hold by 5 to 21 ps at fast.
+
+A delay on the top's ``clk_dem`` branch to ``u_group0`` would have to lie
+between 0.253 and 0.479 ns at slow and between 0.111 and 0.126 ns at fast
+(``u_group1``: 0.174 to 0.395 and 0.080 to 0.094 ns); a buffer's delay at
+fast is about half of its delay at slow, so the window at fast is 15 ps
+wide. Taking about 0.3 ns off the top's ``clk_core`` branches to
+``u_group0`` and ``u_group1`` instead would leave them as ``u_group2`` and
+``u_group3`` are, but moves the paths between those partitions and the
+top's ``clk_core`` registers by as much (flat shift hold at fast from
+``u_group1``'s link outputs to the top's receivers is +0.108 ns, and
+functional setup at the top is at 0.000 ns). Either is a change of the
+top's clock tree with its hold repair, rebuilt from the tree stage, or
+else hold margin on the partition's crossings for the top's arrival window
+at its clock pins, with the partition built and signed off again and the
+top rebuilt on its views. None was started.
 
 ``bdf_top_route_21.png`` is the route stage's database (``5_route.odb``)
 drawn by flow/image.tcl: the upright wires over the banks are TopMetal1,

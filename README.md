@@ -104,21 +104,23 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 
 - Flat hold in scan shift misses by 0.253 ns at slow, 0.174 typical and
   0.111 fast on the signed-off databases, at 167 endpoints at slow (164
-  at fast), all on paths inside the partitions from `clk_dem` to
-  `clk_core` registers (worst
-  `u_group0/u_pingpong1/count_gray[7]_reg` to its synchronizer,
-  `scan_clk`), which the partition's own shift run passes (+0.296 ns). The
-  other direction, `clk_core` to `clk_dem` registers, holds by only +0.112
-  ns at slow and +0.005 ns at fast, so no delay of one of the top's trees
-  against the other mends it: in scan shift the two trees, each 4.3 to
-  4.8 ns long, share no clock path and take the derates in full
-  (`runs/route_bdf_top_21.rst`). Giving the partition's shift constraints
-  the top's arrival window at its clock pins, so that its own hold repair
-  covers these paths, needs the partition built and signed off again and
-  the top rebuilt on its views, and was not started. Functional flat
-  timing is met at every corner, and the clk_core insertion (4.794 ns
-  against 5.1) and skew through the hierarchy (0.769 ns against 0.8) are
-  met.
+  at fast), all on paths from `clk_dem` to `clk_core` registers inside
+  `u_group0` and `u_group1` (worst `u_group0/u_pingpong1/count_gray[7]_reg`
+  to its synchronizer, `scan_clk`), which the partition's own shift run
+  passes (+0.296 ns). The top's `clk_core` tree reaches those two
+  partitions about 0.3 ns later than `u_group2` and `u_group3`, where both
+  directions hold, by as little as 5 ps at fast: in scan shift the top's
+  trees, each 4.3 to 4.8 ns long, share no clock path and take the derates
+  in full. A delay on the top's `clk_dem` branches to the two partitions
+  would have to fall in a window 15 ps wide at fast; taking 0.3 ns off
+  their `clk_core` branches moves the paths between them and the top's
+  registers by as much (`runs/route_bdf_top_21.rst`). Either needs the
+  top's clock tree and hold repair rebuilt from the tree stage, or the
+  partition's shift constraints given the top's arrival window at its
+  clock pins, with the partition built and signed off again and the top
+  rebuilt on its views; none was started. Functional flat timing is met
+  at every corner, and the clk_core insertion (4.794 ns against 5.1) and
+  skew through the hierarchy (0.769 ns against 0.8) are met.
 - The top-level bench catches 25 of 30 of the partition's mutants, one
   short of the release bar, so `signoff run --release` on the thirteenth
   build fails on mutants alone (`runs/signoff_bdf_group_13.rst`). None of
